@@ -7,21 +7,17 @@ module mte_reset_sync #(
   output logic rst_out_n
 );
 
-  logic [STAGES:0] stages;
+  logic [STAGES-1:0] stages;
 
-  assign stages[0] = 1'b1;
-
-  for (genvar index = 0; index < STAGES; index++) begin : g_stage
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
-        stages[index+1] <= 1'b0;
-      end else begin
-        stages[index+1] <= stages[index];
-      end
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= '0;
+    end else begin
+      stages <= (stages << 1) | {{(STAGES-1){1'b0}}, 1'b1};
     end
   end
 
   // held inactive in shift so that chain data passing the last stage never resets the domain
-  assign rst_out_n = stages[STAGES] | scan_en;
+  assign rst_out_n = stages[STAGES-1] | scan_en;
 
 endmodule
