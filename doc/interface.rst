@@ -368,12 +368,24 @@ the table calls refused gets an error response and changes nothing.
      - 0
      - 10:0 credits, 26:16 ring size in flits. A write loads both.
 
+Offsets 0x09 to 0x0F and 0x15 to 0x1F hold no register, and an access
+there gets an error response. A write to a read-only register is ignored
+without an error. Where two destination entries match a lookup or a
+credit return, the lowest-numbered one is used.
+
 Ring pointers are an offset from 0 to size - 1 and a wrap bit that
 changes each time the offset returns to 0. A ring is empty when head
 equals tail and full when the offsets are equal and the wrap bits
 differ. Enabling a ring sets head and tail to 0 and grants no credit.
 Disabling a ring owes its producer the credits of its unread flits and
-sets head to tail.
+sets head to tail. A delivery committed in the cycle of the disable
+counts as unread. A ``RING_CTRL`` write that changes the producer or the
+session drops the credits that the ring still owes, so that none leave
+under the new session. A ``RING_HEAD`` write whose offset is not below
+the ring size is refused.
+
+A counter that is written in the cycle of an event is cleared and then
+counts the event.
 
 Register port
 -------------
@@ -385,7 +397,16 @@ raises ``csr_ack`` with ``csr_rdata`` and ``csr_error`` valid once the
 access has been made in the ``clk`` domain. The control block then
 lowers ``csr_req``, and the quad lowers ``csr_ack``. A new transfer
 starts only after ``csr_ack`` has fallen. A write takes effect exactly
-once per transfer.
+once per transfer, except that a transfer whose access was made just
+before ``rst_n`` fell, and whose acknowledge had not yet risen, is made
+again after the release, on the freshly reset registers.
+
+``MESH_ABORT_COUNT`` counts the mesh packets that the spine closes with an
+abort flit at an engine output and the engine packets to the mesh that it
+drains. Mesh packets still in the input buffer that no output has started
+are discarded without a count. ``QUAD_ID`` applies to flits that arrive at
+the spine after the write. The router announces at most 31 credits per VC
+and discards every flit that arrives while its own level is low.
 
 Register port map
 ~~~~~~~~~~~~~~~~~
@@ -502,7 +523,8 @@ The engine partition has the quad's core signals with the prefix
    * - ``spine_rx_abort``
      - in
      - 1
-     - with ``last``: the packet was cut by a mesh link loss
+     - with ``last``: the packet was cut by a mesh link loss; the flit
+       carries zero data
    * - ``spine_rx_credit``
      - out
      - 2

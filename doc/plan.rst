@@ -494,13 +494,50 @@ The quad holds 44 macros, all inside the engines. Their SRAM area is
 timing derates its cells by 10% and figures that rest on it are
 estimates.
 
+Trial synthesis
+---------------
+
+The engine was synthesized with the project's flow at each end of the
+``TXN_COUNT`` range. The tracked-transaction count moves the engine by
+about 10% across the range, and the engine stays well above its estimate
+of 26,000 cells at every setting, mainly because of its register count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TXN_COUNT``
+     - cells
+     - flip-flops
+     - area (um2, macros included)
+   * - 16
+     - 33,066
+     - 7,502
+     - 11,380
+   * - 32
+     - 33,911
+     - 7,806
+     - 11,552
+   * - 64
+     - 36,360
+     - 8,414
+     - 11,944
+
+``TXN_COUNT`` is set to 16, the setting nearest the estimate. Sixteen
+slots of 17-flit deliveries cover a round trip of 272 cycles at full
+bandwidth. The engine's registers (16 rings and 16 destination entries
+visible to software, receive and read-ahead buffers, the answer queues)
+make up about a quarter of its cells, so the gap to the estimate is not
+closed by the parameter and no function is cut to close it.
+
 Test structures
 ---------------
 
 Every flip-flop is on scan. Each engine has eight chains, the quad's
 ``clk`` domain twelve and the ``reg_clk`` domain one, each inside one
-partition and one clock domain, at most about 700 flops long. Engine
-chains leave on the spine side. Clock gates are ``mte_clock_gate``
+partition and one clock domain. Engine chains leave on the spine side.
+The chains were planned at about 700 flops. With 7,502 flops in an engine
+its chains are about 940 flops long, which lengthens a shift by a third
+and changes no port. Clock gates are ``mte_clock_gate``
 instances with their test enable on ``scan_en``.
 
 Sizes and margins

@@ -1,5 +1,5 @@
 module mte_engine #(
-  parameter int TXN_COUNT = 32
+  parameter int TXN_COUNT = 16
 ) (
   input  logic         core_req_valid,
   output logic         core_req_ready,
