@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",
@@ -78,7 +78,8 @@
       "+test=errors",
       "+test=timeout",
       "+test=mesh",
-      "+test=reads"
+      "+test=reads",
+      "+test=engines"
     ],
     "timescale": "1ns/1ps"
   },
