@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",
@@ -66,7 +66,8 @@
       "+test=errors",
       "+test=timeout",
       "+test=mesh",
-      "+test=reads"
+      "+test=reads",
+      "+test=engines"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0"

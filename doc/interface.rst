@@ -300,7 +300,7 @@ the table calls refused gets an error response and changes nothing.
    * - 0x08
      - ``STATUS``
      - RO
-     - 0
+     - 0x300
      - 6:0 outstanding slots, 8 descriptor ring empty, 9 send unit idle
    * - 0x10
      - ``DESC_HEAD``

@@ -257,8 +257,9 @@ between the oldest outstanding sequence and the newest, and its slot is
 not done. Any other answer is dropped and counted in ``STALE_COUNT``.
 A tag therefore repeats only after 65,536 allocations within one epoch,
 and the engine allocates at most one slot per cycle. A packet must not
-live longer than 65,536 cycles (73.7 us) in the network, and no answer
-may survive 16 resets of its sender.
+live longer than 65,536 cycles (73.7 us) in the network, counted until
+its last flit is taken by the receiver, and no answer may survive 16
+resets of its sender. After a reset the sequence restarts at 0.
 
 Acknowledgements and credit returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +282,17 @@ ring and whose session is the returned session. If no valid entry
 matches, the credits are dropped and counted in ``DROP_COUNT``. The
 session is chosen by software for each ring and written into the
 producer's entry, so that credits from before a ring was reconfigured are
-never added to a new count.
+never added to a new count. Owed credits belong to the session under
+which they were owed, and a ring that changes its producer or session
+drops them. A reconfigured ring must take a session different from its
+last one, and a packet must not outlive 16 reconfigurations of its ring.
+
+A mesh link loss can lose whole packets in the spine's mesh input buffer,
+and with them their credits, acknowledgements and credit returns. After a
+link loss, software disables every ring whose producer lies across the
+mesh, enables it again with a new session and reloads the producer's
+destination entry. Re-enabling with the same session is safe only when no
+packet was lost.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -305,11 +316,22 @@ Otherwise it is answered at once by a REJECT with reason 2 or 1.
 An RDATA is checked against the slots at its header. A matching packet
 is written from its target address, and the slot completes when the last
 flit of the final packet is stored. A packet that does not match is
-dropped with its payload. An RDATA cut by a link loss completes its slot
-with status 5, and later packets of that READ no longer match.
+dropped with its payload. Each READ slot holds the target address that
+its next RDATA packet must carry. An RDATA whose address differs, because
+an earlier packet of the READ was lost at a link loss, completes the slot
+with status 5 and is dropped. An RDATA cut by a link loss completes its
+slot with status 5, and later packets of that READ no longer match. A
+slot that becomes done while one of its RDATA packets is being stored
+(by its timer, for example) takes no more flits of it, and the packet's
+last flit completes nothing.
+
+The acknowledgement and credit fields of a header are applied when the
+header is taken, even if its packet is then rejected or cut. A WRITE gets
+exactly one answer. A WRITE that fails a check is rejected at its header,
+and a cut WRITE is rejected at its abort flit.
 
 A REJECT applies its credits and completes its slot with status 8 plus
-the reason. A NOTIFY carries only acknowledgement and credit fields.
+the reason. A REJECT of a READ carries no credits and applies none. A NOTIFY carries only acknowledgement and credit fields.
 
 Responses
 ~~~~~~~~~
@@ -326,7 +348,11 @@ Completion
 A WRITE slot is done when its acknowledgement or reject arrives. A READ
 slot is done when its last flit is stored or its reject arrives. A timer
 runs on the oldest outstanding slot once its packet has left, and marks
-it done with status 4 when it reaches ``TIMEOUT``. The completion unit
+it done with status 4 when it reaches ``TIMEOUT``. The timer restarts
+whenever the oldest slot changes. An answer that arrives in the cycle in
+which the timer expires is taken, and the timeout is not. A WRITE that
+timed out may still have been stored, so status 4 tells software that
+the outcome is unknown. The completion unit
 writes one notification per slot into the 256-entry completion queue,
 oldest slot first, and raises ``core_irq`` while ``CQ_HEAD`` differs from
 ``CQ_TAIL`` and ``IRQ_ENABLE`` is 1.
