@@ -1,6 +1,55 @@
 include = "signoff/mte_engine.limits.toml"
 design = "designs/mte_engine.json"
 
+[files]
+synth = "build/flow/mte_engine/1_synth.v"
+odb = "build/flow/mte_engine/6_final.odb"
+gds = "build/flow/mte_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_engine.sdc"]
+
+# budgets of the four placements, derived in the floorplan manual
+[[timing.port]]
+name = ["core_*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["spine_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan form and stitches the chains after the power grid"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

@@ -1,0 +1,25 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export TMPDIR := /tmp
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_BUILD ?= build/signoff
+
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: all test function early
+
+all: mte_engine-repair mte_quad-repair
+
+# continuous integration
+test: function flow-ci early
+
+function:
+	$(SIGNOFF) run signoff/mte_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_quad
+	$(SIGNOFF) run signoff/mte_engine.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_engine
+
+early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
+	$(SIGNOFF) run signoff/mte_engine.toml --early $(FLOW_BUILD)/mte_engine/6_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/early/mte_engine
+	$(SIGNOFF) run signoff/mte_quad.toml --early $(FLOW_BUILD)/mte_quad/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/early/mte_quad

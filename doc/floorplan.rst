@@ -1,0 +1,429 @@
+Abadan-MTE floorplan
+====================
+
+The quad is a rectangle of four engine copies around a spine column. The
+engine partition (``mte_engine``) is hardened once and placed four times
+by mirroring, and the top level (``mte_quad``) holds the spine switch, the
+register port, the reset synchronizers and the edge strips with the core
+port buffers. All sizes are in micrometres unless a unit is given.
+
+Engine partition
+----------------
+
+In its own (N) frame the engine has its core port on the west edge and
+its links to the spine on the east edge. The eight store banks stand in
+two rows of two facing pairs, one row along the north edge and one along
+the south edge. In each pair the west bank is placed FN and the east bank
+N, so that the pins of both, which lie on the bank's left edge in the N
+frame, face a lane channel between them. The channel holds the pair's
+lane registers. The backs of neighbouring pairs abut. Pair k holds banks
+2k and 2k+1, the low and high halves of a flit, with pairs 0 and 1 in the
+north row.
+
+The completion queue and the two descriptor ring halves stand in the band
+between the bank rows at the west end, next to the core port. The queue is
+placed N, with its pins towards the core port strip, and the ring halves
+face each other across a channel of their own (FN and N). The send,
+receive, completion and link logic fills the rest of the band and the
+full-height region between the bank rows' east end and the spine edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x in the core
+     - y in the core
+   * - core port strip
+     - 0 to 14.04
+     - full height
+   * - bank rows (north and south)
+     - 14.04 to 102.52
+     - 42.0 at each edge
+   * - lane channels
+     - 10.8 wide, between each FN and N bank
+     - as the bank rows
+   * - queue and ring halves
+     - from 14.04, 31.56 wide
+     - centred in the band
+   * - logic region at the spine edge
+     - from 102.52 to the east edge
+     - full height
+
+Every macro is fixed and has a placement blockage 1.08 wider than itself
+on all sides. The standard cell rows are cut along the same keep-out, so
+no cell sits against a macro's pin edge.
+
+Engine pins
+~~~~~~~~~~~
+
+All signal pins are on M4, on a track, placed one by one in the order of
+their names so that every copy presents the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``core_*``
+     - west
+     - the full height, evenly spread
+   * - ``spine_tx_*``, ``spine_rx_*``
+     - east
+     - from the south edge to 2 below mid-height
+   * - ``clk``
+     - east
+     - mid-height
+   * - ``cfg_*``, ``rst_n``, ``scan_*``
+     - east
+     - from 2 above mid-height to the north edge
+
+The spine links lie in the southern half because that half is next to
+the quad's centre line in the N copy, and the FS and S copies bring their
+links to the centre line as well.
+
+Quad
+----
+
+The quad holds, from west to east, a strip for the west core ports, the
+west engines, the spine column, the east engines and a strip for the east
+core ports. The north and south engines are separated by a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - quarter
+     - orientation
+   * - ``u_engine0``
+     - north-west
+     - N
+   * - ``u_engine1``
+     - north-east
+     - FN
+   * - ``u_engine2``
+     - south-west
+     - FS
+   * - ``u_engine3``
+     - south-east
+     - S
+
+Each engine's spine pins therefore face the spine and lie next to the
+centre line, and each core port faces the outer edge where its tile
+sits. The engine abstract blocks M1 to M6 over the whole engine, so the
+quad routes across an engine on M7 only. This is why every core port pin
+and its port buffer stand in the strip beside the engine. The channel
+between the north and south copies is a plain gap whose rows hold only
+buffers.
+
+The spine column holds the mesh port logic at its north end, the switch
+at its centre and the register port at its south end. Its mesh pins sit
+on the north edge and its register port, clock, reset and scan pins on
+the south edge, all within the spine's width, with ``clk`` at the middle
+of the south row.
+
+Quad pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer and placement
+   * - ``core0_*``, ``core2_*``
+     - west
+     - M4, each at the height of the engine pin that it feeds
+   * - ``core1_*``, ``core3_*``
+     - east
+     - M4, each at the height of the engine pin that it feeds
+   * - ``mesh_*``
+     - north
+     - M5, three tracks apart, centred on the spine
+   * - ``csr_*``, ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5, three tracks apart, ``clk`` at the spine's centre line
+
+A core port pin at the height of its engine pin makes the path from the
+quad's edge through the port buffer to the engine a straight run across
+the strip, of the same length for all four copies.
+
+Clock structure
+---------------
+
+``clk`` enters at the middle of the south edge and runs up the spine on a
+trunk to the quad's centre, about 142 long. There an H-tree branches to
+the four engine clock pins and to the spine's own sinks. The engine's
+clock pin sits at mid-height of its spine edge, so the four pins lie on
+the two sides of the spine at half an engine height plus half the
+channel above and below the centre line. The tree's horizontal arms are
+half the spine's width and its vertical arms 71.8, the same for every
+copy, which keeps the four engine clock pins balanced without useful skew.
+``reg_clk`` has a small tree of its own in the register port at the south
+end.
+
+The insertion budgets of the Abadan-MTE plan (Sizes and margins) follow
+from this structure. The 595 ps cap holds at SS with the 5% late derate,
+so the latest sink may see 566 ps before derating. The quad's part, the
+trunk and one arm of the H-tree, is about 236 of clock wire, which takes
+four or five buffer stages and is given 240 ps. The engine's part is set
+by its size: a BUFx12 tree over an engine of this size, with the clock
+nets estimated on M5, gives about 300 ps to its mean sink, and its
+latest sink may be 20 ps later, half of the 40 ps skew allowed inside an
+engine. That makes 240 + 320 = 560 ps, 6 ps inside the 566 ps. The 100 ps
+across the quad covers the 40 ps inside each engine, the spread between
+the four engine clock pins and the spine's sinks.
+
+Inside the engine the tree starts at the clock pin in the logic region
+and reaches the banks through the band between the rows. The SRAM clock
+pins are taken off the clock net before the tree is built and joined to
+the register tree afterwards, because the tree builder otherwise puts all
+macros on one tree that arrives well before the flops. Clock gates are
+the RTL's ``mte_clock_gate`` instances, balanced as part of the register
+tree.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width
+     - pitch per VDD and VSS pair
+     - role
+   * - M1, M2
+     - both
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - both
+     - 0.12
+     - 4.32
+     - vertical straps, crossing the SRAMs' M4 supply rails
+   * - M6
+     - both
+     - 0.288
+     - 4.32
+     - horizontal straps, the engine's supply pins
+   * - M7
+     - quad
+     - 0.544
+     - 10.8
+     - vertical straps over the whole quad, joined to the engines' M6 pins
+   * - M8
+     - quad
+     - 1.6
+     - 40
+     - horizontal straps, VDD and VSS 20 apart
+   * - M9
+     - quad
+     - 1.6
+     - 40
+     - vertical straps under the bumps, the quad's supply pins
+
+The bumps stand in an array of 40 pitch for each rail, with the VDD and
+VSS arrays offset by 20 in both directions. A VDD bump sits where a VDD
+strap of M9 crosses a VDD strap of M8, and a VSS bump likewise. The power
+stage writes each bump's feed points, on the M9 strap under the pad, to
+``bumps.tsv`` in the quad's build folder.
+
+Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and
+M9 a cut pitch of 0.114, since the grid generator's default via arrays
+break the deck's cut spacing there. The kit gives M8 and M9 no
+resistance, and the flow sets them to the extraction rules' 8.4 and
+8.9 mohm per square for its own drop analysis.
+
+The drops of the two levels add, so the 2% static drop limit is split.
+An engine draws its current from its own M6 straps, which the quad feeds
+at every crossing with an M7 strap, and its drop stays near 0.2% by the
+plan's estimate, so it is given 0.4%. The quad keeps the remaining 1.6%
+for the path from the bumps down through M9, M8 and M7, where the SRAMs'
+1.4 W/mm2 (each SRAM taken at 3 mW) and the bump pitch of 40 set the drop.
+
+Engine port budgets
+-------------------
+
+One set of engine budgets holds for all four copies, because each copy
+meets the quad at the same distances: the core port pins face a strip of
+the same width, the spine pins abut the spine, and the four clock pins are
+balanced. Each budget is the delay outside the engine, counted from the
+mean clock arrival at the engine's registers. Minimum delays are 0 at both
+levels, so each level closes hold at its own registers against the mean
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` max (ps)
+     - left inside the engine (ps)
+     - derivation
+   * - ``core_*``
+     - 425
+     - 439
+     - the quad's 355 ps, plus 40 ps for the port buffer and the strip,
+       plus 30 ps for the offset between the engine's and the quad's
+       mean clock arrival
+   * - ``spine_*``
+     - 445
+     - 419
+     - half the period, and the other half covers the spine's wire to
+       its link or output register and that register's setup
+   * - ``cfg_*``, ``rst_n``
+     - 600
+     - 264
+     - the register port and reset synchronizer stand at the south end
+       of the spine and the north copies' pins at the north end, about
+       280 away, and 600 ps leaves that wire about 550 ps
+   * - ``scan_in``, ``scan_out``
+     - 600
+     - 264
+     - the scan pins stand beside the configuration port, and the quad
+       gives its own scan ports 355 ps in ``func``
+
+In ``shift`` every engine port has 5,000 ps, the quad's 4,000 ps plus
+1,000 ps for the quad's wiring to the engine. The time left inside the
+engine is the period less the budget and the 25 ps setup uncertainty. The
+engine's port paths are single wires, because every port is registered,
+so even the 264 ps of the configuration port leave a wide margin.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan form after the power grid is built.
+A DFFHQN becomes the SDFH of the same size and threshold voltage, whose
+only output is QN, so the chains invert at every stage. A flop with an
+asynchronous reset (DFFASRHQN) has no scan form, so a scan multiplexer
+(AO22) is put in front of its D input.
+
+``scan_en`` reaches every flop, so it is distributed by a tree of buffers
+built by location rather than left as one net of some 8,000 pins, which
+timing-driven placement cannot buffer. The pins are split at the median of
+their longer side into groups of at most 24, each driven by a BUFx4 at its
+centre, and the buffers are grouped again by 16 until at most 16 hang on
+the port. A group that holds scan multiplexers also gets an inverter,
+which drives their functional select.
+
+Chains are stitched by location after a rough global placement. The
+flops of one clock domain are split into as many vertical strips of equal
+count as the domain has chains, and chain k runs through the k-th strip
+from the west, in bands of 4 from north to south, alternately eastwards
+and westwards. A chain never ends on a synchronizer's first stage, which
+the stitch recognizes as a flop that samples a flop of another domain, or
+a constant while its reset comes from a port. The RTL ties every
+``scan_out`` bit low, and the stitch moves the port onto the last flop's
+output and removes the tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - chains
+   * - ``mte_engine``
+     - ``clk``
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - ``mte_quad``
+     - ``clk``, inside engine N
+     - bits 8N to 8N+7, through the engine's own chains
+   * - ``mte_quad``
+     - ``clk``
+     - bits 32 to 43
+   * - ``mte_quad``
+     - ``reg_clk``
+     - bit 44
+
+Sizes and margins
+-----------------
+
+The engine's core area is the synthesized cell and macro area over the
+53% utilization, on a 2.16 grid, which is a common multiple of the row
+height (0.27), the site (0.054) and the M4 pitch (0.048). Its height is
+the larger of the area's square root at an aspect ratio of 1.15 and the
+two bank rows (2 x 42.0) plus the band's minimum of 49.68, which holds the
+42.0 high queue with room for its pins' wires. Its width is the larger of
+the area over the height and the core port strip, the bank rows and a
+logic region of at least 21.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - reason
+   * - bank row width
+     - 88.48
+     - four banks of 16.72 and two lane channels of 10.8
+   * - lane channel
+     - 10.8
+     - 8.64 of rows after the keep-outs, for about 150 lane registers
+       and the pair's 276 pin wires
+   * - ring channel
+     - 6.48
+     - 4.32 of rows for the two halves' write and read wires
+   * - core port strip
+     - 14.04
+     - the core port registers and their 148 pins
+   * - macro keep-out
+     - 1.08
+     - four rows, room for pin access and the tap and end cells
+   * - die margin
+     - 0.432 at the sides, 0.54 below, 0.492 above
+     - rails of neighbouring blocks never meet, and the die is 24 nm
+       taller than a whole number of M4 tracks
+   * - macro origins
+     - on the 48 nm M4 grid
+     - the SRAMs' M4 pins then lie on tracks
+
+The extra 24 nm of height matters for the flipped copies. M4 tracks lie
+12 nm above a multiple of 48 nm, and a die height of 24 nm over a
+multiple of 48 nm puts them at the same offset from the top edge, so an
+FS or S copy keeps its pins on the quad's tracks when its origin is on
+the 48 nm grid.
+
+For the quad, the strips are 6.048 wide (112 sites), the channel between
+the north and south engines is 4.344 (again 24 nm over a whole number of
+M4 tracks, so both rows of copies have their origins on the 48 nm grid),
+and the spine is at least 43.2 wide, enough for the 268 mesh pins at
+0.144 each (38.6) with margin at both ends. The spine is wider than that
+only when the quad's cells would fill more than 40% of the area outside
+the engines. With the engine at 158.544 x 139.272 the quad is about
+372.4 x 284.0.
+
+Floorplan check
+---------------
+
+``make flow-check`` holds the placed engine to the rules of this manual,
+and the same script serves the quad. It fails on any of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - utilization
+     - the engine starts at 53% or up to 2.5 points below, which rounding
+       the outline up to the 2.16 grid can take, the quad's cells at no
+       more than 40% of the area outside the engines, and neither level
+       passes 70% once placed
+   * - keep-outs
+     - every macro inside the core and fixed, and no cell centre within
+       1.08 of a macro
+   * - macro orientation
+     - banks FN and N in facing pairs along the north and south edges on
+       the M4 grid, ring and queue at the west end, engine copies N, FN,
+       FS and S in their quarters
+   * - pin sides
+     - every port on the edge and in the part of it that the pin tables
+       give
+   * - routing layers
+     - the flow's top signal layer M6 for the engine and M7 for the quad,
+       no pin above it, and no supply shape above M6 or M9
+   * - scan chains
+     - each chain traced from its ``scan_in`` bit to its ``scan_out``
+       bit within one clock domain, at most 700 flops, and every flop on
+       exactly one chain

@@ -1,0 +1,16 @@
+set view $::env(FLOW_VIEW)
+set input 7_repair.odb
+
+# The timing views are written from the constraints without drivers, which write_timing_model would add to every arc.
+if {$view ne "lef"} {
+  set ::timing_views 1
+}
+source [file dirname [info script]]/load.tcl
+
+if {$view eq "lef"} {
+  # The abstract blocks every layer that the engine uses, so the quad routes across it on M7 only.
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+} else {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$view -cell_name $design $results/${design}_$view.lib
+}

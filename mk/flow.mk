@@ -1,0 +1,132 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= build/flow
+FLOW_ENGINE_VIEWS ?= $(FLOW_BUILD)/mte_engine
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export FLOW_HOME FLOW_THREADS
+
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_quad.json"))["files"]))')
+FLOW_STAGES := synth floorplan tapcell pdn scan place repair
+
+# content stamps
+# A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
+# kept build folder. The stamp is rewritten only when the checksum differs.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+content = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(1)))
+$(FLOW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+.PHONY: FORCE
+FORCE:
+
+# level settings
+mte_engine_FLOORPLAN := flow/floorplan_engine.tcl
+mte_engine_PDN := flow/pdn_engine.tcl
+mte_engine_UTILIZATION := 0.53
+mte_engine_CEILING := 0.70
+mte_engine_TOP_LAYER := M6
+mte_engine_TOP_SUPPLY_LAYER := M6
+mte_engine_CHAINS := clk 0 7
+mte_engine_ASYNC_INPUTS :=
+mte_engine_SCAN_MAX := 700
+mte_engine_DENSITY := 0.60
+mte_engine_BLACKBOXES :=
+mte_engine_VIEWS :=
+
+mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
+mte_quad_PDN := flow/pdn_quad.tcl
+mte_quad_UTILIZATION := 0.40
+mte_quad_CEILING := 0.70
+mte_quad_TOP_LAYER := M7
+mte_quad_TOP_SUPPLY_LAYER := M9
+mte_quad_CHAINS := clk 32 43 reg_clk 44 44
+mte_quad_ASYNC_INPUTS := rst_n reg_rst_n
+mte_quad_SCAN_MAX := 700
+mte_quad_DENSITY := 0.55
+mte_quad_BLACKBOXES := mte_engine
+mte_quad_VIEWS := $(FLOW_ENGINE_VIEWS)/mte_engine.lef $(foreach corner,ss tt ff,$(FLOW_ENGINE_VIEWS)/mte_engine_$(corner).lib)
+
+# One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
+# stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
+define flow_level
+$(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
+  FLOW_PERIOD_PS=889 FLOW_RTL="$(FLOW_RTL)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+  FLOW_UTILIZATION=$$($(1)_UTILIZATION) FLOW_UTILIZATION_CEILING=$$($(1)_CEILING) \
+  FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) FLOW_TOP_SUPPLY_LAYER=$$($(1)_TOP_SUPPLY_LAYER) \
+  FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
+  FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
+	@mkdir -p $$(@D)
+	$$($(1)_ENV) $(YOSYS) -q -l $$(@D)/1_synth.log -c flow/synth.tcl
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $$(call content,$$($(1)_FLOORPLAN) flow/load.tcl constraints/$(1).sdc) $$($(1)_VIEWS)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/2_floorplan.log -exit $$($(1)_FLOORPLAN)
+$(FLOW_BUILD)/$(1)/3_tapcell.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $$(call content,flow/tapcell.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/3_tapcell.log -exit flow/tapcell.tcl
+$(FLOW_BUILD)/$(1)/4_pdn.odb: $(FLOW_BUILD)/$(1)/3_tapcell.odb $$(call content,$$($(1)_PDN) flow/check_supplies.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/4_pdn.log -exit $$($(1)_PDN)
+$(FLOW_BUILD)/$(1)/5_scan.odb: $(FLOW_BUILD)/$(1)/4_pdn.odb $$(call content,flow/scan.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/5_scan.log -exit flow/scan.tcl
+$(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/5_scan.odb $$(call content,flow/place.tcl flow/report.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/6_place.log -exit flow/place.tcl
+$(FLOW_BUILD)/$(1)/7_repair.odb: $(FLOW_BUILD)/$(1)/6_place.odb $$(call content,flow/repair.tcl flow/report.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/7_repair.log -exit flow/repair.tcl
+
+.PHONY: $(foreach stage,$(FLOW_STAGES),$(1)-$(stage) redo-$(1)-$(stage)) $(1)-image $(1)-check clean-$(1)
+$(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
+$(1)-tapcell: $(FLOW_BUILD)/$(1)/3_tapcell.odb
+$(1)-pdn: $(FLOW_BUILD)/$(1)/4_pdn.odb
+$(1)-scan: $(FLOW_BUILD)/$(1)/5_scan.odb
+$(1)-place: $(FLOW_BUILD)/$(1)/6_place.odb
+$(1)-repair: $(FLOW_BUILD)/$(1)/7_repair.odb
+redo-$(1)-synth:
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	$$($(1)_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/$(1)/1_synth.log -c flow/synth.tcl
+redo-$(1)-floorplan:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/2_floorplan.log -exit $$($(1)_FLOORPLAN)
+redo-$(1)-tapcell:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/3_tapcell.log -exit flow/tapcell.tcl
+redo-$(1)-pdn:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/4_pdn.log -exit $$($(1)_PDN)
+redo-$(1)-scan:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/5_scan.log -exit flow/scan.tcl
+redo-$(1)-place:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/6_place.log -exit flow/place.tcl
+redo-$(1)-repair:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/7_repair.log -exit flow/repair.tcl
+
+# layout picture of the latest placed database
+$(1)-image: $(FLOW_BUILD)/$(1)/6_place.odb
+	$$($(1)_ENV) FLOW_IMAGE_INPUT=$$(if $$(wildcard $(FLOW_BUILD)/$(1)/7_repair.odb),7_repair.odb,6_place.odb) \
+	  $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/image.log -exit flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
+	  -rd def_file=$(FLOW_BUILD)/$(1)/image.def -rd png_file=$(FLOW_BUILD)/$(1)/$(1).png -r flow/image.py
+
+# floorplan and scan targets held on the placed database
+$(1)-check: $(FLOW_BUILD)/$(1)/6_place.odb
+	$$($(1)_ENV) FLOW_CHECK_INPUT=6_place.odb $(OPENROAD) -no_init -no_splash \
+	  -log $(FLOW_BUILD)/$(1)/check_floorplan.log -exit scripts/check_floorplan.tcl
+
+clean-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(eval $(call flow_level,mte_engine))
+$(eval $(call flow_level,mte_quad))
+
+# engine abstract for the quad
+# Each timing view is written by an OpenROAD run of its own with one corner loaded, since several corners in
+# one run give every view the slow corner's clock-to-output.
+$(FLOW_BUILD)/mte_engine/mte_engine.lef: $(FLOW_BUILD)/mte_engine/7_repair.odb $(call content,flow/abstract.tcl)
+	$(mte_engine_ENV) FLOW_VIEW=lef $(OPENROAD) -no_init -no_splash -log $(@D)/abstract_lef.log -exit flow/abstract.tcl
+$(FLOW_BUILD)/mte_engine/mte_engine_%.lib: $(FLOW_BUILD)/mte_engine/7_repair.odb $(call content,flow/abstract.tcl)
+	$(mte_engine_ENV) FLOW_VIEW=$* FLOW_CORNERS=$* $(OPENROAD) -no_init -no_splash -log $(@D)/abstract_$*.log -exit flow/abstract.tcl
+.PHONY: mte_engine-abstract flow-check flow-ci
+mte_engine-abstract: $(mte_quad_VIEWS)
+
+# CI takes the engine through global placement and holds it to the floorplan
+flow-check: mte_engine-check
+flow-ci: flow-check
