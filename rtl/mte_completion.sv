@@ -10,7 +10,9 @@ module mte_completion
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [6:0]  reg_addr,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] completion_reg_rdata,
   output logic        completion_reg_error,
   output logic        core_irq,
@@ -25,13 +27,25 @@ module mte_completion
   input  logic [3:0]  alloc_opcode,
   input  logic [3:0]  alloc_status,
   input  logic        alloc_done,
+  input  logic [9:0]  alloc_target,
   input  logic        sent_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [19:0] sent_tag,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic [19:0] check_tag,
   input  logic        check_read,
   input  logic        check_any,
   output logic        check_match,
+  input  logic [9:0]  check_addr,
+  output logic        check_addr_match,
+
+  input  logic        advance_valid,
+  input  logic [9:0]  advance_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [19:0] stored_tag,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        stored_slot_done,
 
   input  logic        ack_done_valid,
   input  logic [19:0] ack_done_tag,
@@ -61,6 +75,7 @@ module mte_completion
   logic [7:0]           slot_txn_id [TXN_COUNT];
   logic [3:0]           slot_opcode [TXN_COUNT];
   logic [3:0]           slot_status [TXN_COUNT];
+  logic [9:0]           slot_target [TXN_COUNT];
 
   logic [15:0] alloc_seq;
   logic [15:0] oldest_seq;
@@ -113,6 +128,15 @@ module mte_completion
   end
 
   assign check_match = match_result[0];
+
+  // rdata address and the slot of the packet being stored
+  logic [INDEX_BITS-1:0] check_index;
+  logic [INDEX_BITS-1:0] stored_index;
+
+  assign check_index = check_tag[INDEX_BITS-1:0];
+  assign stored_index = stored_tag[INDEX_BITS-1:0];
+  assign check_addr_match = slot_target[check_index] == check_addr;
+  assign stored_slot_done = slot_done[stored_index];
 
   logic                  ack_hit;
   logic                  resp_hit;
@@ -201,12 +225,13 @@ module mte_completion
       if (resp_hit) begin
         slot_done[resp_index] <= 1'b1;
       end
-      if (sent_valid) begin
-        slot_sent[sent_index] <= 1'b1;
-      end
+      // a one-flit header is sent in the cycle of its allocation, so sent wins over the clear
       if (alloc_valid) begin
         slot_done[alloc_index] <= alloc_done;
         slot_sent[alloc_index] <= 1'b0;
+      end
+      if (sent_valid) begin
+        slot_sent[sent_index] <= 1'b1;
       end
     end
   end
@@ -246,6 +271,26 @@ module mte_completion
 
     assign slot_txn_id[slot] = txn_id;
     assign slot_opcode[slot] = opcode;
+
+    // an advance never meets an allocation of the same slot, since a slot is allocated only after it retired
+    logic       advance_here;
+    logic       target_clk;
+    logic [9:0] target;
+
+    assign advance_here = advance_valid && stored_index == INDEX_BITS'(slot);
+
+    mte_clock_gate u_target_gate (
+      .clk(clk),
+      .enable((alloc_valid && alloc_index == INDEX_BITS'(slot)) || advance_here),
+      .scan_en(scan_en),
+      .gated_clk(target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      target <= advance_here ? advance_addr : alloc_target;
+    end
+
+    assign slot_target[slot] = target;
   end
 
   // register access

@@ -154,26 +154,29 @@ module mte_core_if (
   end
 
   // response register
+  // the port's ready only enables the register, so the data loads whenever the register is free
   logic head_valid;
   logic head_ready;
+  logic response_free;
   logic response_load;
 
   assign head_valid = head != tail;
   assign head_ready = head_valid && done_next[head[1:0]];
-  assign response_load = head_ready && (!core_rsp_valid || core_rsp_ready);
+  assign response_free = !core_rsp_valid || core_rsp_ready;
+  assign response_load = head_ready && response_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_rsp_valid <= 1'b0;
       core_rsp_error <= 1'b0;
-    end else if (!core_rsp_valid || core_rsp_ready) begin
+    end else if (response_free) begin
       core_rsp_valid <= head_ready;
       core_rsp_error <= head_ready && error_next[head[1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (response_load) begin
+    if (response_free) begin
       if (entry_write[head[1:0]] || error_next[head[1:0]]) begin
         core_rsp_rdata <= '0;
       end else begin
@@ -183,6 +186,7 @@ module mte_core_if (
   end
 
   // entry state
+  // an entry is cleared when it is the free tail entry, which keeps the response handshake out of it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_done <= '0;
@@ -192,14 +196,12 @@ module mte_core_if (
         entry_done[index] <= done_next[index];
         entry_error[index] <= error_next[index];
         if (core_req_ready && tail[1:0] == 2'(index)) begin
+          entry_done[index] <= 1'b0;
           entry_error[index] <= 1'b0;
         end
         if (issue_finished && issue[1:0] == 2'(index)) begin
           entry_done[index] <= 1'b1;
           entry_error[index] <= refused;
-        end
-        if (response_load && head[1:0] == 2'(index)) begin
-          entry_done[index] <= 1'b0;
         end
       end
     end
@@ -219,16 +221,25 @@ module mte_core_if (
   end
 
   // pointers and port flow control
+  // both handshakes only select among counts and ready values prepared from registers
   logic [2:0] outstanding_next;
+  logic       ready_next;
 
   always_comb begin
-    outstanding_next = outstanding;
-    if (request_taken && !response_taken) begin
-      outstanding_next = outstanding + 3'd1;
-    end
-    if (response_taken && !request_taken) begin
-      outstanding_next = outstanding - 3'd1;
-    end
+    case ({request_taken, response_taken})
+      2'b10: begin
+        outstanding_next = outstanding + 3'd1;
+        ready_next = outstanding < 3'(ENTRIES - 1);
+      end
+      2'b01: begin
+        outstanding_next = outstanding - 3'd1;
+        ready_next = 1'b1;
+      end
+      default: begin
+        outstanding_next = outstanding;
+        ready_next = outstanding < 3'(ENTRIES);
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,7 +260,7 @@ module mte_core_if (
         head <= head + 3'd1;
       end
       outstanding <= outstanding_next;
-      core_req_ready <= outstanding_next < 3'(ENTRIES);
+      core_req_ready <= ready_next;
     end
   end
 

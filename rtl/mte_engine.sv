@@ -159,12 +159,19 @@ module mte_engine #(
   logic [3:0]  alloc_opcode;
   logic [3:0]  alloc_status;
   logic        alloc_done;
+  logic [9:0]  alloc_target;
   logic        sent_valid;
   logic [19:0] sent_tag;
   logic [19:0] check_tag;
   logic        check_read;
   logic        check_any;
   logic        check_match;
+  logic [9:0]  check_addr;
+  logic        check_addr_match;
+  logic        advance_valid;
+  logic [9:0]  advance_addr;
+  logic [19:0] stored_tag;
+  logic        stored_slot_done;
   logic        ack_done_valid;
   logic [19:0] ack_done_tag;
   logic        resp_done_valid;
@@ -421,6 +428,9 @@ module mte_engine #(
     .add_miss(add_miss)
   );
 
+  // a READ slot takes its target address from the header that allocates it
+  assign alloc_target = vc0_flit[mte_pkg::H_READ_TARGET_HI:mte_pkg::H_READ_TARGET_LO];
+
   mte_completion #(
     .TXN_COUNT(TXN_COUNT)
   ) u_completion (
@@ -443,12 +453,19 @@ module mte_engine #(
     .alloc_opcode(alloc_opcode),
     .alloc_status(alloc_status),
     .alloc_done(alloc_done),
+    .alloc_target(alloc_target),
     .sent_valid(sent_valid),
     .sent_tag(sent_tag),
     .check_tag(check_tag),
     .check_read(check_read),
     .check_any(check_any),
     .check_match(check_match),
+    .check_addr(check_addr),
+    .check_addr_match(check_addr_match),
+    .advance_valid(advance_valid),
+    .advance_addr(advance_addr),
+    .stored_tag(stored_tag),
+    .stored_slot_done(stored_slot_done),
     .ack_done_valid(ack_done_valid),
     .ack_done_tag(ack_done_tag),
     .resp_done_valid(resp_done_valid),
@@ -689,6 +706,12 @@ module mte_engine #(
     .check_read(check_read),
     .check_any(check_any),
     .check_match(check_match),
+    .check_addr(check_addr),
+    .check_addr_match(check_addr_match),
+    .advance_valid(advance_valid),
+    .advance_addr(advance_addr),
+    .stored_tag(stored_tag),
+    .stored_slot_done(stored_slot_done),
     .ack_done_valid(ack_done_valid),
     .ack_done_tag(ack_done_tag),
     .resp_done_valid(resp_done_valid),

@@ -61,6 +61,13 @@ module mte_receive
   output logic         check_read,
   output logic         check_any,
   input  logic         check_match,
+  output logic [9:0]   check_addr,
+  input  logic         check_addr_match,
+
+  output logic         advance_valid,
+  output logic [9:0]   advance_addr,
+  output logic [19:0]  stored_tag,
+  input  logic         stored_slot_done,
 
   output logic         ack_done_valid,
   output logic [19:0]  ack_done_tag,
@@ -254,7 +261,8 @@ module mte_receive
 
   // vc0 pop conditions
   // a read waits for reject room, which covers both of its answers and keeps the range sum out of
-  // the pop path
+  // the pop path. it also waits while a last write flit is held, since a ring disabled before that
+  // flit's grant adds a reject that the room check did not count
   logic want0;
   logic header_pop0;
   logic uses_write0;
@@ -272,7 +280,7 @@ module mte_receive
           if (write0) begin
             want0 = ring_current && reject_room && (!rx0_last || ack_room);
           end else if (read0) begin
-            want0 = reject_room;
+            want0 = reject_room && !write_vc0_last;
           end else begin
             want0 = 1'b1;
           end
@@ -320,14 +328,24 @@ module mte_receive
   assign check_tag = tag1;
   assign check_read = kind1 == KIND_RDATA;
   assign check_any = kind1 == KIND_REJECT;
+  assign check_addr = rx1_flit[H_RDATA_TARGET_HI:H_RDATA_TARGET_LO];
+  assign stored_tag = response_tag;
 
+  // a slot that is done while its packet is stored takes no more of it, and a retired slot may be
+  // allocated again under the same index, so the first sight of done is kept to the packet's end
+  logic response_dead;
+  logic response_stopped;
+
+  assign response_stopped = response_dead || stored_slot_done;
+
+  // any header waits while a final flit is held, since an rdata header may also complete a slot
   logic want1;
 
   always_comb begin
     want1 = 1'b0;
     if (rx1_valid) begin
       case (response_state)
-        EXPECT_HEADER: want1 = !(reject1 && write_vc1_done) && !extra_add_valid;
+        EXPECT_HEADER: want1 = !write_vc1_done && !extra_add_valid;
         STORE: want1 = abort1 ? !write_vc1_done : 1'b1;
         default: want1 = 1'b1;
       endcase
@@ -379,6 +397,7 @@ module mte_receive
   logic reject_read;
   logic cut_write;
   logic match_rdata;
+  logic lost_rdata;
   logic match_reject;
   logic cut_response;
 
@@ -391,9 +410,10 @@ module mte_receive
   assign queue_read = header_taken0 && read0 && read_queued;
   assign reject_read = header_taken0 && read0 && !read_queued;
   assign cut_write = pop0 && abort0;
-  assign match_rdata = header_taken1 && rdata1 && check_match;
+  assign match_rdata = header_taken1 && rdata1 && check_match && check_addr_match;
+  assign lost_rdata = header_taken1 && rdata1 && check_match && !check_addr_match;
   assign match_reject = header_taken1 && reject1 && check_match;
-  assign cut_response = pop1 && abort1;
+  assign cut_response = pop1 && abort1 && !response_stopped;
 
   // store write register
   logic load_write0;
@@ -402,20 +422,29 @@ module mte_receive
   assign load_write0 = accept_write || (pop0 && delivery_state == STORE && !abort0);
   assign load_write1 = pop1 && uses_write1;
 
+  // a flit of a stopped packet is popped and not written, and only the valid bit sees the stop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      if (load_write0 || (load_write1 && !response_stopped)) begin
+        write_valid <= 1'b1;
+      end else if (in_grant) begin
+        write_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_vc <= 1'b0;
       write_last <= 1'b0;
       write_done <= 1'b0;
     end else begin
       if (load_write0 || load_write1) begin
-        write_valid <= 1'b1;
         write_vc <= load_write1;
         write_last <= load_write1 ? rx1_last : rx0_last;
         write_done <= load_write1 && rx1_last && response_final;
-      end else if (in_grant) begin
-        write_valid <= 1'b0;
       end
     end
   end
@@ -486,12 +515,18 @@ module mte_receive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_state <= EXPECT_HEADER;
-    end else if (pop1) begin
-      if (rx1_last) begin
-        response_state <= EXPECT_HEADER;
-      end else if (header1) begin
-        response_state <= match_rdata ? STORE : DISCARD;
+      response_dead <= 1'b0;
+      advance_valid <= 1'b0;
+    end else begin
+      if (pop1) begin
+        if (rx1_last) begin
+          response_state <= EXPECT_HEADER;
+        end else if (header1) begin
+          response_state <= match_rdata ? STORE : DISCARD;
+        end
       end
+      response_dead <= response_state == STORE && response_stopped;
+      advance_valid <= match_rdata;
     end
   end
 
@@ -505,6 +540,9 @@ module mte_receive
     end
     if (load_write1 && rx1_last) begin
       done_tag <= response_tag;
+    end
+    if (header1) begin
+      advance_addr <= rx1_flit[H_RDATA_TARGET_HI:H_RDATA_TARGET_LO] + 10'(rx1_flit[H_RDATA_COUNT_HI:H_RDATA_COUNT_LO]);
     end
   end
 
@@ -571,7 +609,7 @@ module mte_receive
       drop_event <= 1'b0;
     end else begin
       ack_done_valid <= known_header && header_flit[H_ACK_VALID];
-      resp_done_valid <= match_reject || cut_response || (write_vc1_done && in_grant);
+      resp_done_valid <= match_reject || lost_rdata || cut_response || (write_vc1_done && in_grant);
       stale_event <= header_taken1 && (rdata1 || reject1) && !check_match;
       drop_event <= (header_taken0 || header_taken1) && !known_header;
     end
@@ -579,15 +617,19 @@ module mte_receive
 
   always_ff @(posedge clk) begin
     ack_done_tag <= header_flit[H_ACK_TAG_HI:H_ACK_TAG_LO];
-    if (match_reject) begin
-      resp_done_tag <= tag1;
-      resp_done_status <= {1'b1, rx1_flit[H_REJECT_REASON_HI:H_REJECT_REASON_LO]};
-    end else if (cut_response) begin
-      resp_done_tag <= response_tag;
-      resp_done_status <= STATUS_ABORTED;
-    end else begin
+    // the selects leave out the pop, as the events behind them never meet in one cycle
+    if (write_vc1_done) begin
       resp_done_tag <= done_tag;
       resp_done_status <= STATUS_OK;
+    end else if (header1 && reject1) begin
+      resp_done_tag <= tag1;
+      resp_done_status <= {1'b1, rx1_flit[H_REJECT_REASON_HI:H_REJECT_REASON_LO]};
+    end else if (header1) begin
+      resp_done_tag <= tag1;
+      resp_done_status <= STATUS_ABORTED;
+    end else begin
+      resp_done_tag <= response_tag;
+      resp_done_status <= STATUS_ABORTED;
     end
   end
 
