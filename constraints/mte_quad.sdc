@@ -69,7 +69,7 @@ set scan_inputs {}
 set scan_outputs {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set name [get_full_name $port]
-  if {$name in {scan_in[44] scan_out[44]}} continue
+  if {$name in {scan_in[56] scan_out[56]}} continue
   if {[string match scan_in* $name]} {
     lappend scan_inputs $port
   } else {
@@ -122,10 +122,10 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 355 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
-  set_input_delay {*}$register_side -max 2500 [get_ports {scan_in[44]}]
-  set_input_delay {*}$register_side -min 0 [get_ports {scan_in[44]}]
-  set_output_delay {*}$register_side -max 2500 [get_ports {scan_out[44]}]
-  set_output_delay {*}$register_side -min 0 [get_ports {scan_out[44]}]
+  set_input_delay {*}$register_side -max 2500 [get_ports {scan_in[56]}]
+  set_input_delay {*}$register_side -min 0 [get_ports {scan_in[56]}]
+  set_output_delay {*}$register_side -max 2500 [get_ports {scan_out[56]}]
+  set_output_delay {*}$register_side -min 0 [get_ports {scan_out[56]}]
 } else {
   # every port at the shift clock of its domain
   set inputs [concat [get_ports -filter "direction == input" {core* mesh_*}] $scan_inputs]
@@ -134,8 +134,8 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0 $inputs
   set_output_delay {*}$outside -max 4000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set inputs [get_ports -filter "direction == input" {csr_* scan_in[44]}]
-  set outputs [get_ports -filter "direction == output" {csr_* scan_out[44]}]
+  set inputs [get_ports -filter "direction == input" {csr_* scan_in[56]}]
+  set outputs [get_ports -filter "direction == output" {csr_* scan_out[56]}]
   set_input_delay {*}$register_side -max 4000 $inputs
   set_input_delay {*}$register_side -min 0 $inputs
   set_output_delay {*}$register_side -max 4000 $outputs

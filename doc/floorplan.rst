@@ -326,13 +326,13 @@ output and removes the tie.
      - chains
    * - ``mte_engine``
      - ``clk``
-     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``scan_in[10:0]`` to ``scan_out[10:0]``
    * - ``mte_quad``
      - ``clk``, inside engine N
-     - bits 8N to 8N+7, through the engine's own chains
+     - bits 11N to 11N+10, through the engine's own chains
    * - ``mte_quad``
      - ``clk``
-     - bits 32 to 43
+     - bits 44 to 55
    * - ``mte_quad``
      - ``reg_clk``
      - bit 44

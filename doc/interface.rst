@@ -47,10 +47,10 @@ Quad ports
      - shift enable, 0 in ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 45
+     - 57
      - ``clk`` / ``reg_clk``
-     - scan chains: bits 8N to 8N+7 engine N, bits 32 to 43 the quad's
-       ``clk`` domain, bit 44 the ``reg_clk`` domain
+     - scan chains: bits 11N to 11N+10 engine N, bits 44 to 55 the quad's
+       ``clk`` domain, bit 56 the ``reg_clk`` domain
    * - ``coreN_req_valid``
      - in
      - 1
@@ -493,7 +493,7 @@ Engine ports
 
 The engine partition has the quad's core signals with the prefix
 ``core_``, the link to the spine, the configuration port, ``clk``,
-``rst_n``, ``scan_en`` and eight scan chains.
+``rst_n``, ``scan_en`` and eleven scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ The engine partition has the quad's core signals with the prefix
      - clock and the quad's synchronized reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 11, 11
      - scan
 
 The quad issues at most one ``cfg_`` request at a time. The engine's

@@ -558,12 +558,12 @@ closed by the parameter and no function is cut to close it.
 Test structures
 ---------------
 
-Every flip-flop is on scan. Each engine has eight chains, the quad's
+Every flip-flop is on scan. Each engine has eleven chains, the quad's
 ``clk`` domain twelve and the ``reg_clk`` domain one, each inside one
-partition and one clock domain. Engine chains leave on the spine side.
-The chains were planned at about 700 flops. With 7,502 flops in an engine
-its chains are about 940 flops long, which lengthens a shift by a third
-and changes no port. Clock gates are ``mte_clock_gate``
+partition and one clock domain, at most about 700 flops long. Engine
+chains leave on the spine side. Eight engine chains were planned, but
+trial synthesis gave the engine about 7,700 flops, so it takes eleven to
+keep each chain near 700. Clock gates are ``mte_clock_gate``
 instances with their test enable on ``scan_en``.
 
 Sizes and margins

@@ -8,7 +8,9 @@ KLAYOUT ?= klayout
 export FLOW_HOME FLOW_THREADS
 
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_quad.json"))["files"]))')
-FLOW_STAGES := synth floorplan tapcell pdn scan place repair
+FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
+FLOW_SPEF_CORNERS := ss tt ff
+FLOW_IMAGE_ORDER := 6_final.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
@@ -28,12 +30,16 @@ mte_engine_UTILIZATION := 0.53
 mte_engine_CEILING := 0.70
 mte_engine_TOP_LAYER := M6
 mte_engine_TOP_SUPPLY_LAYER := M6
-mte_engine_CHAINS := clk 0 7
+mte_engine_CHAINS := clk 0 10
 mte_engine_ASYNC_INPUTS :=
 mte_engine_SCAN_MAX := 700
 mte_engine_DENSITY := 0.60
 mte_engine_BLACKBOXES :=
 mte_engine_VIEWS :=
+mte_engine_CLOCK_TREE := flow/clock_engine.tcl
+mte_engine_CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
+mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+mte_engine_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
 mte_quad_PDN := flow/pdn_quad.tcl
@@ -41,12 +47,17 @@ mte_quad_UTILIZATION := 0.40
 mte_quad_CEILING := 0.70
 mte_quad_TOP_LAYER := M7
 mte_quad_TOP_SUPPLY_LAYER := M9
-mte_quad_CHAINS := clk 32 43 reg_clk 44 44
+mte_quad_CHAINS := clk 44 55 reg_clk 56 56
 mte_quad_ASYNC_INPUTS := rst_n reg_rst_n
 mte_quad_SCAN_MAX := 700
 mte_quad_DENSITY := 0.55
 mte_quad_BLACKBOXES := mte_engine
 mte_quad_VIEWS := $(FLOW_ENGINE_VIEWS)/mte_engine.lef $(foreach corner,ss tt ff,$(FLOW_ENGINE_VIEWS)/mte_engine_$(corner).lib)
+mte_quad_CLOCK_TREE := flow/clock_quad.tcl
+mte_quad_CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
+mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
@@ -56,6 +67,8 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_UTILIZATION=$$($(1)_UTILIZATION) FLOW_UTILIZATION_CEILING=$$($(1)_CEILING) \
   FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) FLOW_TOP_SUPPLY_LAYER=$$($(1)_TOP_SUPPLY_LAYER) \
   FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
+  FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
+  FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
@@ -73,8 +86,29 @@ $(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/5_scan.odb $$(call content,fl
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/6_place.log -exit flow/place.tcl
 $(FLOW_BUILD)/$(1)/7_repair.odb: $(FLOW_BUILD)/$(1)/6_place.odb $$(call content,flow/repair.tcl flow/report.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/7_repair.log -exit flow/repair.tcl
+$(FLOW_BUILD)/$(1)/8_cts.odb: $(FLOW_BUILD)/$(1)/7_repair.odb $$(call content,flow/cts.tcl $$($(1)_CLOCK_TREE) flow/clock_report.tcl flow/report.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/8_cts.log -exit flow/cts.tcl
+$(FLOW_BUILD)/$(1)/9_grt.odb: $(FLOW_BUILD)/$(1)/8_cts.odb $$(call content,flow/global_route.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/9_grt.log -exit flow/global_route.tcl
+$(FLOW_BUILD)/$(1)/10_route.odb: $(FLOW_BUILD)/$(1)/9_grt.odb $$(call content,flow/route.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route.log -exit flow/route.tcl
+$(FLOW_BUILD)/$(1)/10_eco.odb: $(FLOW_BUILD)/$(1)/10_route_ss.spef $$(call content,flow/eco.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco.log -exit flow/eco.tcl
+$(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/10_eco.odb $$(call content,flow/final.tcl)
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final.log -exit flow/final.tcl
 
-.PHONY: $(foreach stage,$(FLOW_STAGES),$(1)-$(stage) redo-$(1)-$(stage)) $(1)-image $(1)-check clean-$(1)
+# extracted parasitics
+# One run writes every corner's file and the stage's timing report from them.
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_route_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_route.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef) &: $(FLOW_BUILD)/$(1)/6_final.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
+
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $$($(1)_GDS) $$(call content,flow/gds.py)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
+	  -rd def_file=$$(@D)/6_final.def -rd gds_file=$$@ -r flow/gds.py 2>&1 | tee $$(@D)/11_gds.log
+
+.PHONY: $(foreach stage,$(FLOW_STAGES),$(1)-$(stage) redo-$(1)-$(stage)) $(1)-gds $(1)-image $(1)-check clean-$(1)
 $(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-tapcell: $(FLOW_BUILD)/$(1)/3_tapcell.odb
@@ -82,6 +116,12 @@ $(1)-pdn: $(FLOW_BUILD)/$(1)/4_pdn.odb
 $(1)-scan: $(FLOW_BUILD)/$(1)/5_scan.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/6_place.odb
 $(1)-repair: $(FLOW_BUILD)/$(1)/7_repair.odb
+$(1)-cts: $(FLOW_BUILD)/$(1)/8_cts.odb
+$(1)-grt: $(FLOW_BUILD)/$(1)/9_grt.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/10_route.odb $(FLOW_BUILD)/$(1)/10_route_ss.spef
+$(1)-eco: $(FLOW_BUILD)/$(1)/10_eco.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final_ss.spef
+$(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 redo-$(1)-synth:
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	$$($(1)_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/$(1)/1_synth.log -c flow/synth.tcl
@@ -97,10 +137,22 @@ redo-$(1)-place:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/6_place.log -exit flow/place.tcl
 redo-$(1)-repair:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/7_repair.log -exit flow/repair.tcl
+redo-$(1)-cts:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/8_cts.log -exit flow/cts.tcl
+redo-$(1)-grt:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/9_grt.log -exit flow/global_route.tcl
+redo-$(1)-route:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route.log -exit flow/route.tcl
+	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route_extract.log -exit flow/extract.tcl
+redo-$(1)-eco:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
+redo-$(1)-final:
+	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/11_final.log -exit flow/final.tcl
+	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/11_final_extract.log -exit flow/extract.tcl
 
-# layout picture of the latest placed database
+# layout picture of the latest database
 $(1)-image: $(FLOW_BUILD)/$(1)/6_place.odb
-	$$($(1)_ENV) FLOW_IMAGE_INPUT=$$(if $$(wildcard $(FLOW_BUILD)/$(1)/7_repair.odb),7_repair.odb,6_place.odb) \
+	$$($(1)_ENV) FLOW_IMAGE_INPUT=$$(notdir $$(firstword $$(wildcard $$(addprefix $(FLOW_BUILD)/$(1)/,$(FLOW_IMAGE_ORDER))))) \
 	  $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/image.log -exit flow/write_def.tcl
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
 	  -rd def_file=$(FLOW_BUILD)/$(1)/image.def -rd png_file=$(FLOW_BUILD)/$(1)/$(1).png -r flow/image.py
@@ -117,15 +169,26 @@ endef
 $(eval $(call flow_level,mte_engine))
 $(eval $(call flow_level,mte_quad))
 
-# engine abstract for the quad
+# engine views for the quad, from the routed engine
 # Each timing view is written by an OpenROAD run of its own with one corner loaded, since several corners in
 # one run give every view the slow corner's clock-to-output.
-$(FLOW_BUILD)/mte_engine/mte_engine.lef: $(FLOW_BUILD)/mte_engine/7_repair.odb $(call content,flow/abstract.tcl)
+$(FLOW_BUILD)/mte_engine/mte_engine.lef: $(FLOW_BUILD)/mte_engine/6_final.odb $(call content,flow/abstract.tcl)
 	$(mte_engine_ENV) FLOW_VIEW=lef $(OPENROAD) -no_init -no_splash -log $(@D)/abstract_lef.log -exit flow/abstract.tcl
-$(FLOW_BUILD)/mte_engine/mte_engine_%.lib: $(FLOW_BUILD)/mte_engine/7_repair.odb $(call content,flow/abstract.tcl)
+$(FLOW_BUILD)/mte_engine/mte_engine_%.lib: $(FLOW_BUILD)/mte_engine/6_final_ss.spef $(call content,flow/abstract.tcl)
 	$(mte_engine_ENV) FLOW_VIEW=$* FLOW_CORNERS=$* $(OPENROAD) -no_init -no_splash -log $(@D)/abstract_$*.log -exit flow/abstract.tcl
-.PHONY: mte_engine-abstract flow-check flow-ci
+
+# hand-off
+FLOW_HANDOFF_ENGINE := $(mte_quad_VIEWS) $(FLOW_BUILD)/mte_engine/6_final.gds $(FLOW_BUILD)/mte_engine/6_final.v \
+  $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/mte_engine/6_final_$(corner).spef)
+FLOW_HANDOFF_QUAD := $(FLOW_BUILD)/mte_quad/6_final.gds $(FLOW_BUILD)/mte_quad/6_final.v $(FLOW_BUILD)/mte_quad/6_final.sdc \
+  $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/mte_quad/6_final_$(corner).spef)
+
+.PHONY: mte_engine-abstract mte_engine-views mte_quad-views views gds flow-check flow-ci
 mte_engine-abstract: $(mte_quad_VIEWS)
+mte_engine-views: $(FLOW_HANDOFF_ENGINE)
+mte_quad-views: $(FLOW_HANDOFF_QUAD)
+views: mte_engine-views mte_quad-views
+gds: mte_engine-gds mte_quad-gds
 
 # CI takes the engine through global placement and holds it to the floorplan
 flow-check: mte_engine-check

@@ -37,9 +37,9 @@ module mte_engine #(
   input  logic         rst_n,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [7:0]   scan_in,
+  input  logic [10:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]   scan_out
+  output logic [10:0]  scan_out
 );
 
   // the flow stitches the chains, so the outputs are tied here

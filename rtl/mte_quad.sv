@@ -5,9 +5,9 @@ module mte_quad (
   input  logic          reg_rst_n,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [44:0]   scan_in,
+  input  logic [56:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [44:0]   scan_out,
+  output logic [56:0]   scan_out,
   input  logic          core0_req_valid,
   output logic          core0_req_ready,
   input  logic          core0_req_write,
@@ -118,7 +118,7 @@ module mte_quad (
   );
 
   // the flow stitches the quad's own chains, so their outputs are tied here
-  assign scan_out[44:32] = '0;
+  assign scan_out[56:44] = '0;
 
 
   // engines
@@ -154,8 +154,8 @@ module mte_quad (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(scan_in[10:0]),
+    .scan_out(scan_out[10:0])
   );
 
   mte_engine u_engine1 (
@@ -190,8 +190,8 @@ module mte_quad (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(scan_in[21:11]),
+    .scan_out(scan_out[21:11])
   );
 
   mte_engine u_engine2 (
@@ -226,8 +226,8 @@ module mte_quad (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(scan_in[32:22]),
+    .scan_out(scan_out[32:22])
   );
 
   mte_engine u_engine3 (
@@ -262,8 +262,8 @@ module mte_quad (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(scan_in[43:33]),
+    .scan_out(scan_out[43:33])
   );
 
   // spine

@@ -10,8 +10,8 @@ module mte_quad_tb;
   mte_bench bench;
   int watchdog_cycles = 60000;
   logic scan_en = 0;
-  logic [44:0] scan_in = '0;
-  wire [44:0] scan_out;
+  logic [56:0] scan_in = '0;
+  wire [56:0] scan_out;
 
   wire req_valid[4];
   wire req_ready[4];
