@@ -537,7 +537,7 @@ The engine partition has the quad's core signals with the prefix
    * - ``cfg_rsp_valid``, ``cfg_rsp_rdata``, ``cfg_rsp_error``
      - out
      - 1, 32, 1
-     - its response, exactly three cycles after the request
+     - its response, exactly four cycles after the request
    * - ``clk``, ``rst_n``
      - in
      - 1

@@ -467,8 +467,10 @@ Register bus
 ``mte_cfg`` merges the configuration port and the core port's register
 accesses onto one register bus, one access per cycle, configuration port
 first. Every unit that owns registers decodes the bus and returns read
-data and a refusal flag in the same cycle. A configuration request is
-answered exactly three cycles after it is taken.
+data and a refusal flag in the same cycle, and ``mte_cfg`` registers the
+merged result before it answers. A configuration request is answered
+exactly four cycles after it is taken, and a core port register read two
+cycles after its grant.
 
 Quad units
 ----------

@@ -233,24 +233,48 @@ module mte_cfg (
   assign bus_rdata = own_rdata | desc_reg_rdata | completion_reg_rdata | rings_reg_rdata | dest_reg_rdata;
   assign bus_error = own_error || desc_reg_error || completion_reg_error || rings_reg_error || dest_reg_error;
 
-  assign core_reg_rdata = bus_error ? 32'd0 : bus_rdata;
-  assign core_reg_error = bus_error;
+  // read stage
+  // the slaves' read muxes and the OR above take most of a cycle, so their result is registered before it
+  // reaches the core port's entries or the configuration port's response
+  logic        bus_for_core;
+  logic        read_for_port;
+  logic        read_error;
+  logic [31:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bus_for_core <= 1'b0;
+      read_for_port <= 1'b0;
+      read_error <= 1'b0;
       core_reg_rvalid <= 1'b0;
-      cfg_rsp_valid <= 1'b0;
-      cfg_rsp_error <= 1'b0;
     end else begin
-      core_reg_rvalid <= core_reg_grant;
-      cfg_rsp_valid <= bus_for_port;
-      cfg_rsp_error <= bus_for_port && bus_error;
+      bus_for_core <= core_reg_grant;
+      read_for_port <= bus_for_port;
+      read_error <= bus_error;
+      core_reg_rvalid <= bus_for_core;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bus_for_port) begin
-      cfg_rsp_rdata <= bus_error ? 32'd0 : bus_rdata;
+    read_data <= bus_error ? 32'd0 : bus_rdata;
+  end
+
+  assign core_reg_rdata = read_data;
+  assign core_reg_error = read_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rsp_valid <= 1'b0;
+      cfg_rsp_error <= 1'b0;
+    end else begin
+      cfg_rsp_valid <= read_for_port;
+      cfg_rsp_error <= read_for_port && read_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_for_port) begin
+      cfg_rsp_rdata <= read_data;
     end
   end
 

@@ -111,7 +111,8 @@ module mte_core_if (
   logic [1:0] store_entry3;
   logic [1:0] queue_entry1;
   logic [1:0] queue_entry2;
-  logic [1:0] register_entry;
+  logic [1:0] register_entry1;
+  logic [1:0] register_entry2;
 
   always_ff @(posedge clk) begin
     store_entry1 <= issue[1:0];
@@ -119,7 +120,8 @@ module mte_core_if (
     store_entry3 <= store_entry2;
     queue_entry1 <= issue[1:0];
     queue_entry2 <= queue_entry1;
-    register_entry <= issue[1:0];
+    register_entry1 <= issue[1:0];
+    register_entry2 <= register_entry1;
   end
 
   // returned data merged into the entries
@@ -135,7 +137,7 @@ module mte_core_if (
       logic register_here;
       store_here = store_rvalid && store_entry3 == 2'(index);
       queue_here = cq_read_rvalid && queue_entry2 == 2'(index);
-      register_here = core_reg_rvalid && register_entry == 2'(index);
+      register_here = core_reg_rvalid && register_entry2 == 2'(index);
       returning[index] = store_here || queue_here || register_here;
       data_next[index] = entry_data[index];
       error_next[index] = entry_error[index];
