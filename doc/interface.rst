@@ -193,9 +193,11 @@ with ``rsp_rdata`` 0. An error response has ``rsp_error`` 1 and
 Store reads and writes from the core port compete for the banks with
 the inbound and outbound streams. The inbound stream wins, then the
 outbound stream, then the core port. A core request that has waited 16
-cycles for its bank wins over both streams in the next cycle. The
-latency of a store read is therefore at least 4 cycles from the request
-edge to ``rsp_valid`` and at most 21 cycles while ``rsp_ready`` is 1.
+cycles for its bank wins over the outbound stream from then on, and
+takes the first cycle in which the inbound stream is on another bank
+pair. The latency of a store read is therefore at least 4 cycles from the
+request edge to ``rsp_valid`` and at most 22 cycles while ``rsp_ready``
+is 1.
 
 Core address map
 ~~~~~~~~~~~~~~~~
@@ -467,7 +469,8 @@ Requests that meet
      - outcome
    * - core port, inbound and outbound streams on one bank in one cycle
      - inbound first, outbound second, core port last; a core request
-       that has waited 16 cycles goes first. No request is lost.
+       that has waited 16 cycles goes ahead of the outbound stream. No
+       request is lost.
    * - core port and register port write one engine register in one
        cycle
      - the register port's write is made first and the core port's one

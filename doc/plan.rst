@@ -452,7 +452,10 @@ Flit ``f`` lies in row ``f / 4`` of bank pair ``f mod 4``, so a stream of
 consecutive flits visits the four pairs in turn. In each cycle the
 crossbar grants one request per bank pair, inbound first, then send and
 responder in turn, then the core port. A core request that has waited 16
-cycles is granted ahead of the streams. A granted request is held in the
+cycles is granted ahead of send and responder. The inbound stream always
+wins, so that its grant is known early, and because it moves to the next
+pair every cycle it delays an aged core request by at most a cycle or
+two. A granted request is held in the
 pair's lane registers for one cycle before the macro's edge, and read
 data returns to the requester exactly three cycles after the grant.
 

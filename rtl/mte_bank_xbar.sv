@@ -60,11 +60,13 @@ module mte_bank_xbar (
       send_hit = send_req && send_addr[1:0] == 2'(pair);
       resp_hit = resp_req && resp_addr[1:0] == 2'(pair);
       core_hit = core_req && core_addr[2:1] == 2'(pair);
+      // the inbound stream never waits, so that its grant is not a late signal for the receive unit; it
+      // moves to the next pair every cycle, so it cannot hold off an aged core request for long
       streams_free = !in_hit && !(core_hit && core_urgent);
-      grant_in[pair] = in_hit && !(core_hit && core_urgent);
+      grant_in[pair] = in_hit;
       grant_send[pair] = streams_free && send_hit && !(resp_hit && prefer_resp[pair]);
       grant_resp[pair] = streams_free && resp_hit && !(send_hit && !prefer_resp[pair]);
-      grant_core[pair] = core_hit && (core_urgent || (streams_free && !send_hit && !resp_hit));
+      grant_core[pair] = core_hit && !in_hit && (core_urgent || (!send_hit && !resp_hit));
     end
   end
 
