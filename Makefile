@@ -8,6 +8,7 @@ SIGNOFF_BUILD ?= build/signoff
 
 include mk/flow.mk
 include mk/model.mk
+include mk/checks.mk
 
 .PHONY: all test function early
 
