@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",
@@ -79,7 +79,9 @@
       "+test=timeout",
       "+test=mesh",
       "+test=reads",
-      "+test=engines"
+      "+test=engines",
+      "+test=answers",
+      "+test=expiry"
     ],
     "timescale": "1ns/1ps"
   },

@@ -46,6 +46,7 @@ module mte_completion
   input  logic [19:0] stored_tag,
   // verilator lint_on UNUSEDSIGNAL
   output logic        stored_slot_done,
+  input  logic        final_hold,
 
   input  logic        ack_done_valid,
   input  logic [19:0] ack_done_tag,
@@ -178,7 +179,7 @@ module mte_completion
 
   assign oldest_live = outstanding != '0;
   assign retire = oldest_live && slot_done[oldest_index];
-  assign timer_running = oldest_live && slot_sent[oldest_index] && !slot_done[oldest_index] && timeout != '0;
+  assign timer_running = oldest_live && slot_sent[oldest_index] && !slot_done[oldest_index] && timeout != '0 && !(final_hold && stored_index == oldest_index);
   assign timer_fire = timer_running && timer == 24'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

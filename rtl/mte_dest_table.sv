@@ -195,16 +195,18 @@ module mte_dest_table (
     logic config_clk;
     logic size_clk;
 
+    // the gates stay open in reset, so that the reset also reaches these registers where it is applied
+    // without an edge (a reset held from power-up in simulation)
     mte_clock_gate u_config_gate (
       .clk(clk),
-      .enable(config_write[entry]),
+      .enable(config_write[entry] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(config_clk)
     );
 
     mte_clock_gate u_size_gate (
       .clk(clk),
-      .enable(credit_write[entry]),
+      .enable(credit_write[entry] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(size_clk)
     );

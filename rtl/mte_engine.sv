@@ -172,6 +172,7 @@ module mte_engine #(
   logic [9:0]  advance_addr;
   logic [19:0] stored_tag;
   logic        stored_slot_done;
+  logic        final_hold;
   logic        ack_done_valid;
   logic [19:0] ack_done_tag;
   logic        resp_done_valid;
@@ -466,6 +467,7 @@ module mte_engine #(
     .advance_addr(advance_addr),
     .stored_tag(stored_tag),
     .stored_slot_done(stored_slot_done),
+    .final_hold(final_hold),
     .ack_done_valid(ack_done_valid),
     .ack_done_tag(ack_done_tag),
     .resp_done_valid(resp_done_valid),
@@ -712,6 +714,7 @@ module mte_engine #(
     .advance_addr(advance_addr),
     .stored_tag(stored_tag),
     .stored_slot_done(stored_slot_done),
+    .final_hold(final_hold),
     .ack_done_valid(ack_done_valid),
     .ack_done_tag(ack_done_tag),
     .resp_done_valid(resp_done_valid),

@@ -68,6 +68,7 @@ module mte_receive
   output logic [9:0]   advance_addr,
   output logic [19:0]  stored_tag,
   input  logic         stored_slot_done,
+  output logic         final_hold,
 
   output logic         ack_done_valid,
   output logic [19:0]  ack_done_tag,
@@ -103,12 +104,18 @@ module mte_receive
   logic         write_vc0_last;
   logic         write_vc1_done;
 
-  assign in_req = write_valid;
-  assign in_addr = write_addr;
-  assign in_wdata = write_data;
-  assign write_stalled = write_valid && !in_grant;
+  logic         write_cancel;
+
+  // a final flit whose slot timed out after the flit was taken is not written and completes nothing,
+  // and while it is held the slot's timer is stopped, so that a taken flit and its completion agree
   assign write_vc0_last = write_valid && !write_vc && write_last;
   assign write_vc1_done = write_valid && write_vc && write_last && write_done;
+  assign write_cancel = write_vc1_done && stored_slot_done;
+  assign final_hold = write_vc1_done;
+  assign in_req = write_valid && !write_cancel;
+  assign in_addr = write_addr;
+  assign in_wdata = write_data;
+  assign write_stalled = write_valid && !in_grant && !write_cancel;
 
   // a reject with a credit return needs two credit adds, so the next header waits a cycle
   logic        extra_add_valid;
@@ -429,7 +436,7 @@ module mte_receive
     end else begin
       if (load_write0 || (load_write1 && !response_stopped)) begin
         write_valid <= 1'b1;
-      end else if (in_grant) begin
+      end else if (in_grant || write_cancel) begin
         write_valid <= 1'b0;
       end
     end

@@ -309,23 +309,25 @@ module mte_rings (
     logic control_clk;
     logic head_clk;
 
+    // the gates stay open in reset, so that the reset also reaches these registers where it is applied
+    // without an edge (a reset held from power-up in simulation)
     mte_clock_gate u_base_gate (
       .clk(clk),
-      .enable(base_load[ring]),
+      .enable(base_load[ring] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(base_clk)
     );
 
     mte_clock_gate u_control_gate (
       .clk(clk),
-      .enable(control_load[ring]),
+      .enable(control_load[ring] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(control_clk)
     );
 
     mte_clock_gate u_head_gate (
       .clk(clk),
-      .enable(head_load[ring]),
+      .enable(head_load[ring] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(head_clk)
     );

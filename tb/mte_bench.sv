@@ -1620,6 +1620,99 @@ package mte_bench_pkg;
       finish_traffic(4000);
     endtask
 
+    // error descriptors up to the sequence before a multiple of 16, so that the next answers wrap the slot index
+    task pad_sequence(int e, int id);
+      logic [127:0] plan[$];
+      int next;
+      int taken;
+      next = (model.eng[e].seq_known ? model.eng[e].seq_base : 0) + model.eng[e].cq.size();
+      while (next % 16 != 15) begin
+        plan.push_back(descriptor(id, 0, R1, 0, 0, 1));
+        next++;
+      end
+      if (plan.size() == 0)
+        return;
+      post_descs(e, plan);
+      wait_cq(e, model.eng[e].cq.size(), 500);
+      cq_service(e, taken);
+    endtask
+
+    // answers for slots past the wrap of the index while the oldest slot still waits
+    task wrap_answers(int e, int id);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held held;
+      int taken;
+      peer = router.remote(R1);
+      pad_sequence(e, id);
+      peer.policy.push_back(HOLD);
+      plan.push_back(write_desc(id + 1, R1, 12 + e, 0, 4));
+      plan.push_back(write_desc(id + 2, R1, 12 + e, 4, 4));
+      plan.push_back(read_desc(id + 3, R1, 500, 6, 200));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      for (int i = 0; i < 6; i++)
+        model.eng[e].write_flit(200 + i, remote_data(R1, 500 + i), '1);
+      wait_mesh(500);
+      repeat (60) @(posedge vif.clk);
+      reg_check(e, REG_STALE_COUNT, 1);
+      reg_check(e, REG_CQ_TAIL, 1);
+      held = peer.held.pop_front();
+      held.note.status = 0;
+      void'(router.send_notify(R1, node(e), 1, held.tag, 0, 0, 0, 0));
+      wait_cq(e, model.eng[e].cq.size(), 500);
+      cq_service(e, taken);
+      store_check(e, 200, 6);
+    endtask
+
+    // the timer of odd and even oldest slots, and of a WRITE that streams longer than TIMEOUT
+    task timer_slots(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      longint sent_at;
+      logic [31:0] tail;
+      int taken;
+      peer = router.remote(R1);
+      reg_write(e, REG_ENGINE_CTRL, 1);
+      store_fill(e, 0, 256, 2);
+      dest_config(e, 5, R1, 12 + e, 2, 256, 256);
+      router.setup_ring(R1, 12 + e, node(e), 2, 256);
+      reg_write(e, REG_TIMEOUT, 120);
+
+      // a lost WRITE behind an error descriptor, in an odd and then an even slot
+      for (int parity = 1; parity >= 0; parity--) begin
+        plan.delete();
+        if ((model.eng[e].cq.size() + (model.eng[e].seq_known ? model.eng[e].seq_base : 0)) % 2 == parity)
+          plan.push_back(descriptor(30, 0, R1, 0, 0, 1));
+        plan.push_back(descriptor(31, 0, R1, 0, 0, 1));
+        plan.push_back(write_desc(32, R1, 12 + e, 0, 2));
+        peer.policy.push_back(LOSE);
+        post_descs(e, plan);
+        wait_expect_tx_empty(e, 500);
+        sent_at = cycle;
+        repeat (90) @(posedge vif.clk);
+        reg_read(e, REG_CQ_TAIL, tail);
+        if (cq_count(e, tail) != model.eng[e].cq.size() - 1)
+          fail($sformatf("engine %0d timed out a WRITE behind an error descriptor within %0d cycles, TIMEOUT 120", e, cycle - sent_at));
+        wait_cq(e, model.eng[e].cq.size(), 200);
+        cq_service(e, taken);
+      end
+
+      // the timer starts only when the last flit has left
+      plan.delete();
+      plan.push_back(write_desc(33, R1, 12 + e, 0, 200));
+      plan.push_back(write_desc(34, R1, 12 + e, 200, 40));
+      post_descs(e, plan);
+      wait_cq(e, model.eng[e].cq.size(), 1500);
+      cq_service(e, taken);
+      reg_write(e, REG_TIMEOUT, 3000);
+
+      // answers across the wrap of the slot index, at both parities of the upper sequence bits
+      wrap_answers(e, 40);
+      wrap_answers(e, 50);
+      wait_mesh(500);
+    endtask
+
     // lost answers time out, late answers are dropped
     task test_timeout();
       logic [127:0] plan[$];
@@ -1731,6 +1824,8 @@ package mte_bench_pkg;
       router.push(held.item);
       wait_cq(0, 5, 500);
       store_check(0, 700, 16);
+      for (int e = 0; e < 4; e++)
+        timer_slots(e);
       finish_traffic(3000);
     endtask
 
@@ -2128,9 +2223,85 @@ package mte_bench_pkg;
       wait_mesh(1000);
 
       // every ring of every engine returns its credits on time
-      for (int e = 0; e < 4; e++)
+      for (int e = 0; e < 4; e++) begin
         ring_notices(e);
+        owed_ages(e);
+        self_traffic(e);
+      end
       finish_traffic(4000);
+    endtask
+
+    // eight acknowledgements owed at once, each leaving on its own age, and credits that keep their first age
+    task owed_ages(int e);
+      mte_item burst[$];
+      longint written;
+      longint answered;
+      longint start;
+      int count;
+      reg_write(e, REG_NOTIFY_DELAY, 120);
+
+      // credits freed just before leave first, so that no other header to R1 carries these acknowledgements
+      for (int spacing = 12; spacing <= 13; spacing++) begin
+        repeat (100) @(posedge vif.clk);
+        burst.delete();
+        for (int i = 0; i < 8; i++) begin
+          burst.push_back(router.send_write(R1, e, 3, 1));
+          repeat (spacing) @(posedge vif.clk);
+        end
+        foreach (burst[i])
+          wait_answer(burst[i], 600);
+        foreach (burst[i])
+          check_answer_time(e, burst[i], 120, 16);
+        ring_service(e, 3, 1);
+        repeat (150) @(posedge vif.clk);
+        if (router.dest_credits(R1, e, 3) != 20)
+          fail($sformatf("R1 holds %0d of 20 credits for ring 3 of engine %0d", router.dest_credits(R1, e, 3), e));
+      end
+
+      // enabling the ring again starts it at 0
+      reg_write(e, reg_ring_ctrl(3), 32'((R1 << 8) | (3 << 16)));
+      reg_write(e, reg_ring_ctrl(3), 32'(1 | (R1 << 8) | (3 << 16)));
+      reg_check(e, reg_ring_head(3), 1);
+      reg_check(e, reg_ring_tail(3), 1);
+
+      // ring 8 frees twice as well
+      reg_write(e, REG_NOTIFY_DELAY, 80);
+      burst.delete();
+      burst.push_back(router.send_write(R1, e, 8, 2));
+      wait_answer(burst[0], 600);
+      repeat (20) @(posedge vif.clk);
+      count = router.notify_credits[e];
+      written = cycle;
+      reg_write(e, reg_ring_head(8), model.eng[e].rings[8].pointer(model.eng[e].rings[8].head + 1));
+      answered = cycle;
+      repeat (50) @(posedge vif.clk);
+      reg_write(e, reg_ring_head(8), model.eng[e].rings[8].pointer(model.eng[e].rings[8].head + 2));
+      start = cycle;
+      while (router.notify_credits[e] == count && cycle - start < 300)
+        @(posedge vif.clk);
+      if (router.notify_credits[e] != count + 1)
+        fail($sformatf("engine %0d sent %0d credit NOTIFY packets for ring 8, 1 expected", e, router.notify_credits[e] - count));
+      else if (router.notify_cycle[e] < written + 80 || router.notify_cycle[e] > answered + 80 + 20)
+        fail($sformatf("engine %0d credit NOTIFY %0d cycles after the first RING_HEAD write, NOTIFY_DELAY 80", e, router.notify_cycle[e] - written));
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // an engine that reads its own store and writes into its own ring
+    task self_traffic(int e);
+      logic [127:0] plan[$];
+      int taken;
+      ring_config(e, 11, 960, 40, node(e), 7);
+      dest_config(e, 4, node(e), 11, 7, 40, 40);
+      plan.push_back(read_desc(90, node(e), 0, 16, 300));
+      plan.push_back(read_desc(91, node(e), 16, 20, 316));
+      plan.push_back(write_desc(92, node(e), 11, 32, 16));
+      plan.push_back(read_desc(93, node(e), 36, 4, 336));
+      plan.push_back(write_desc(94, node(e), 11, 48, 8));
+      post_descs(e, plan);
+      wait_cq(e, model.eng[e].cq.size(), 1000);
+      cq_service(e, taken);
+      store_check(e, 300, 40);
+      ring_service(e, 11, 1);
     endtask
 
     function void check_answer_time(int e, mte_item item, int delay, int slack);
@@ -2156,27 +2327,31 @@ package mte_bench_pkg;
       longint written;
       longint answered;
       int count;
-      reg_write(e, REG_NOTIFY_DELAY, 12);
+      reg_write(e, REG_NOTIFY_DELAY, 40);
       for (int r = 0; r < 16; r++) begin
-        if (r == 8)
-          continue;
-        ring_config(e, r, 520 + 24 * r, 20, R1, r);
-        router.setup_dest(R1, e, r, r, 20, 20);
-        item = router.send_write(R1, e, r, 2);
-        wait_answer(item, 300);
-        check_answer_time(e, item, 12, 30);
-        count = router.notify_credits[e];
-        written = cycle;
-        reg_write(e, reg_ring_head(r), model.eng[e].rings[r].pointer(3));
-        answered = cycle;
-        reg_write(e, reg_ring_ctrl(r), 32'(1 | (R1 << 8) | (r << 16)));
-        start = cycle;
-        while (router.notify_credits[e] == count && cycle - start < 300)
-          @(posedge vif.clk);
-        if (router.notify_credits[e] == count)
-          fail($sformatf("engine %0d ring %0d returned no credits", e, r));
-        else if (router.notify_cycle[e] < written + 12 || router.notify_cycle[e] > answered + 12 + 30)
-          fail($sformatf("engine %0d ring %0d credit NOTIFY %0d cycles after RING_HEAD, NOTIFY_DELAY 12", e, r, router.notify_cycle[e] - written));
+        if (r != 8) begin
+          ring_config(e, r, 520 + 24 * r, 20, R1, r);
+          router.setup_dest(R1, e, r, r, 20, 20);
+          item = router.send_write(R1, e, r, 2);
+          wait_answer(item, 300);
+          check_answer_time(e, item, 40, 16);
+
+          // the second RING_HEAD write adds to the owed credits without restarting their wait
+          count = router.notify_credits[e];
+          written = cycle;
+          reg_write(e, reg_ring_head(r), model.eng[e].rings[r].pointer(1));
+          answered = cycle;
+          repeat (24) @(posedge vif.clk);
+          reg_write(e, reg_ring_head(r), model.eng[e].rings[r].pointer(3));
+          reg_write(e, reg_ring_ctrl(r), 32'(1 | (R1 << 8) | (r << 16)));
+          start = cycle;
+          while (router.notify_credits[e] == count && cycle - start < 300)
+            @(posedge vif.clk);
+          if (router.notify_credits[e] == count)
+            fail($sformatf("engine %0d ring %0d returned no credits", e, r));
+          else if (router.notify_cycle[e] < written + 40 || router.notify_cycle[e] > answered + 40 + 20)
+            fail($sformatf("engine %0d ring %0d credit NOTIFY %0d cycles after the first RING_HEAD write, NOTIFY_DELAY 40", e, r, router.notify_cycle[e] - written));
+        end
       end
 
       // several acknowledgements owed at once each wait their own time
@@ -2197,6 +2372,357 @@ package mte_bench_pkg;
       ring_service(e, 2, 1);
     endtask
 
+    // a notification read straight from the completion queue
+    task note_read(int e, int index, output logic [31:0] value);
+      logic [63:0] data;
+      bit error;
+      bit lost;
+      core_rw(e, 0, 'h900 + index % 256, 0, data, error, lost);
+      value = data[31:0];
+      if (!lost && error)
+        fail($sformatf("core%0d completion queue read of entry %0d refused", e, index % 256));
+    endtask
+
+    // one answer sent at a chosen cycle around the expiry of its slot's timer
+    task race_step(int e, bit rdata, int id, int offset, int limit, int target, output int outcome);
+      logic [127:0] plan[$];
+      logic [127:0] seen;
+      logic [63:0] data;
+      logic [31:0] value;
+      logic [31:0] stale;
+      bit error;
+      bit lost;
+      bit written;
+      bit unchanged;
+      string name;
+      string flit;
+      mte_remote peer;
+      mte_held held;
+      longint sent_at;
+      int index;
+      int taken;
+      peer = router.remote(R1);
+      peer.policy.push_back(HOLD);
+      index = model.eng[e].cq.size();
+      if (rdata)
+        plan.push_back(read_desc(id, R1, 40 + id % 16, 1, target));
+      else
+        plan.push_back(write_desc(id, R1, 4 + e, 0, 1));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      sent_at = cycle;
+      held = peer.held.pop_front();
+      while (cycle < sent_at + limit + offset)
+        @(posedge vif.clk);
+      if (rdata)
+        router.push(held.item);
+      else
+        void'(router.send_notify(R1, node(e), 1, held.tag, 0, 0, 0, 0));
+      wait_cq(e, index + 1, limit + 200);
+      wait_mesh(200);
+      repeat (10) @(posedge vif.clk);
+      note_read(e, index, value);
+      reg_read(e, REG_STALE_COUNT, stale);
+      written = !rdata;
+      unchanged = !rdata;
+      if (rdata) begin
+        core_rw(e, 0, 2 * target, 0, data, error, lost);
+        seen[63:0] = data;
+        core_rw(e, 0, 2 * target + 1, 0, data, error, lost);
+        seen[127:64] = data;
+        written = seen == held.item.flits[1];
+        unchanged = seen == model.eng[e].store[target];
+      end
+
+      // taken, timed out with the answer stale, or for RDATA timed out while its packet was stored
+      name = rdata ? "RDATA" : "acknowledgement";
+      outcome = -1;
+      if (value[15:12] == 0 && stale == model.eng[e].stale && written)
+        outcome = 0;
+      else if (rdata && value[15:12] == 4 && stale == model.eng[e].stale && (written || unchanged))
+        outcome = 1;
+      else if (value[15:12] == 4 && stale == model.eng[e].stale + 1 && unchanged)
+        outcome = 2;
+      flit = written ? "written" : "unchanged";
+      if (!written && !unchanged)
+        flit = "corrupt";
+      if (outcome < 0)
+        fail($sformatf("engine %0d %s %0d cycles from the expected expiry (cycle %0d): notification %h, STALE_COUNT %0d after %0d, target flit %s",
+        e, name, offset, sent_at + limit + offset, value, stale, model.eng[e].stale, flit));
+      held.note.status = int'(value[15:12]);
+      model.eng[e].stale = int'(stale);
+      if (rdata)
+        model.eng[e].write_flit(target, seen, '1);
+      cq_service(e, taken);
+    endtask
+
+    // answers swept across the expiry of the timer, whose outcome may only move from taken to timed out
+    task race_sweep(int e, bit rdata, int first, int last, int limit);
+      string name;
+      int outcome;
+      int previous;
+      int change;
+      name = rdata ? "RDATA" : "acknowledgement";
+      previous = 0;
+      change = 0;
+      for (int offset = first; offset <= last; offset++) begin
+        race_step(e, rdata, 160 + offset - first + (rdata ? 40 : 0), offset, limit, 800 + offset - first, outcome);
+        if (outcome >= 0) begin
+          if (offset == first && outcome != 0)
+            fail($sformatf("engine %0d %s %0d cycles ahead of the timer was not taken", e, name, -first));
+          if (offset == last && outcome != 2)
+            fail($sformatf("engine %0d %s %0d cycles from the timer was taken", e, name, last));
+          if (outcome < previous)
+            fail($sformatf("engine %0d %s at offset %0d has outcome %0d after outcome %0d at an earlier offset", e, name, offset, outcome, previous));
+          if (outcome != previous)
+            change++;
+          previous = outcome;
+        end
+      end
+      if (!rdata && change != 1)
+        fail($sformatf("engine %0d acknowledgement sweep changed outcome %0d times", e, change));
+    endtask
+
+    // the timer expires while an RDATA packet is stored, and the next READ is still served
+    task timeout_in_packet(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held held;
+      mte_held first;
+      mte_held second;
+      longint sent_at;
+      int taken;
+      peer = router.remote(R1);
+      reg_write(e, REG_TIMEOUT, 300);
+      peer.policy.push_back(HOLD);
+      peer.policy.push_back(HOLD);
+      plan.push_back(read_desc(1, R1, 0, 20, 600));
+      plan.push_back(read_desc(2, R1, 100, 4, 660));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      sent_at = cycle;
+      if (peer.held.size() != 3) begin
+        fail($sformatf("R1 holds %0d RDATA packets for engine %0d, 3 expected", peer.held.size(), e));
+        return;
+      end
+      first = peer.held.pop_front();
+      second = peer.held.pop_front();
+      held = peer.held.pop_front();
+      while (cycle < sent_at + 150)
+        @(posedge vif.clk);
+      first.item.hold_after = 4;
+      router.push(first.item);
+      wait_sent(first.item, 4, 100);
+      for (int i = 0; i < 3; i++)
+        model.eng[e].write_flit(600 + i, first.item.flits[i + 1], '1);
+      first.note.status = 4;
+      while (cycle < sent_at + 360)
+        @(posedge vif.clk);
+      reg_check(e, REG_STALE_COUNT, 1);
+      first.item.released = 1;
+      second.item.stale_answers = 1;
+      router.push(second.item);
+      wait_mesh(300);
+      for (int i = 0; i < 4; i++)
+        model.eng[e].write_flit(660 + i, held.item.flits[i + 1], '1);
+      held.note.status = 0;
+      router.push(held.item);
+      wait_cq(e, model.eng[e].cq.size(), 800);
+      cq_service(e, taken);
+      store_check(e, 600, 64);
+      reg_check(e, REG_STALE_COUNT, 1);
+    endtask
+
+    // a lost first packet, then a lost middle packet
+    task lost_packets(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held held;
+      int taken;
+      peer = router.remote(R1);
+      reg_write(e, REG_TIMEOUT, 3000);
+      peer.policy.push_back(HOLD);
+      peer.policy.push_back(HOLD);
+      plan.push_back(read_desc(3, R1, 200, 20, 700));
+      plan.push_back(read_desc(4, R1, 300, 40, 740));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      if (peer.held.size() != 5) begin
+        fail($sformatf("R1 holds %0d RDATA packets for engine %0d, 5 expected", peer.held.size(), e));
+        return;
+      end
+      void'(peer.held.pop_front());
+      held = peer.held.pop_front();
+      held.note.status = 5;
+      router.push(held.item);
+      held = peer.held.pop_front();
+      for (int i = 0; i < 16; i++)
+        model.eng[e].write_flit(740 + i, held.item.flits[i + 1], '1);
+      router.push(held.item);
+      void'(peer.held.pop_front());
+      held = peer.held.pop_front();
+      held.note.status = 5;
+      router.push(held.item);
+      wait_cq(e, model.eng[e].cq.size(), 800);
+      wait_mesh(300);
+      cq_service(e, taken);
+      store_check(e, 700, 80);
+      reg_check(e, REG_STALE_COUNT, 1);
+      reg_check(e, REG_DROP_COUNT, 1);
+    endtask
+
+    // rejected and cut packets still apply their acknowledgement and credit fields
+    task fields_applied(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held held;
+      mte_held second;
+      mte_item item;
+      int ring;
+      int taken;
+      peer = router.remote(R1);
+      ring = 4 + e;
+      ring_config(e, 2, 300, 100, R1, 1);
+      router.setup_dest(R1, e, 2, 1, 100, 100);
+
+      // a WRITE to a disabled ring, a READ out of range, a cut WRITE and a REJECT of another slot, each
+      // carrying the acknowledgement of a held WRITE and the credits that R1 owes
+      for (int step = 0; step < 4; step++) begin
+        peer.hold_credits = 1;
+        peer.policy.push_back(HOLD);
+        if (step == 3)
+          peer.policy.push_back(HOLD);
+        plan.delete();
+        plan.push_back(write_desc(10 + step, R1, ring, step * 8, 8));
+        if (step == 3)
+          plan.push_back(write_desc(20, R1, ring, 0, 8));
+        post_descs(e, plan);
+        wait_expect_tx_empty(e, 500);
+        held = peer.held.pop_front();
+        held.note.status = 0;
+        case (step)
+          0: item = router.send_write(R1, e, 3, 4);
+          1: item = router.send_read(R1, e, 1020, 8, 0, 0);
+          2: begin
+            item = router.send_write(R1, e, 2, 12);
+            item.hold_after = 4;
+          end
+          default: begin
+            second = peer.held.pop_front();
+            second.note.status = 8 + 6;
+            peer.owed_credit[ring] -= 9;
+            item = new();
+            item.vc = 1;
+            item.kind = KIND_REJECT;
+            item.remote = R1;
+            item.target = node(e);
+            item.flits.push_back(header_reject(node(e), R1, second.tag, 6, ring, 1, 9));
+            router.push(item);
+          end
+        endcase
+        item.piggyback = 0;
+        item.flits[0] = with_credit(with_ack(item.flits[0], held.tag), ring, 1, peer.owed_credit[ring]);
+        item.credit_effect = 1;
+        peer.owed_credit[ring] = 0;
+        peer.hold_credits = 0;
+        if (step == 2) begin
+          wait_sent(item, 4, 500);
+          repeat (12) @(posedge vif.clk);
+          router.set_peer_up(0);
+          repeat (30) @(posedge vif.clk);
+          router.set_peer_up(1);
+        end
+        wait_mesh(1000);
+        wait_cq(e, model.eng[e].cq.size(), 500);
+        cq_service(e, taken);
+        reg_check(e, reg_dest_credit(1), 1);
+        reg_check(e, REG_REJECT_COUNT, 1);
+      end
+      csr_check(4, 1);
+    endtask
+
+    // an acknowledgement with a READ's tag and RDATA with a WRITE's tag complete nothing
+    task wrong_kind(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held read_held;
+      mte_held write_held;
+      mte_item item;
+      int taken;
+      peer = router.remote(R1);
+      peer.policy.push_back(HOLD);
+      peer.policy.push_back(HOLD);
+      plan.push_back(read_desc(5, R1, 400, 2, 780));
+      plan.push_back(write_desc(6, R1, 4 + e, 0, 2));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      read_held = peer.held.pop_front();
+      write_held = peer.held.pop_front();
+      item = router.send_notify(R1, node(e), 1, read_held.tag, 0, 0, 0, 0);
+      item.stale_answers = 1;
+      item = router.rdata_item(peer, e, write_held.tag, 790, 400, 2, 1);
+      item.stale_answers = 1;
+      router.push(item);
+      wait_mesh(300);
+      repeat (20) @(posedge vif.clk);
+      reg_check(e, REG_STALE_COUNT, 1);
+      reg_check(e, REG_CQ_TAIL, 1);
+      read_held.note.status = 0;
+      write_held.note.status = 0;
+      for (int i = 0; i < 2; i++)
+        model.eng[e].write_flit(780 + i, read_held.item.flits[i + 1], '1);
+      router.push(read_held.item);
+      void'(router.send_notify(R1, node(e), 1, write_held.tag, 0, 0, 0, 0));
+      wait_cq(e, model.eng[e].cq.size(), 500);
+      cq_service(e, taken);
+      store_check(e, 780, 12);
+    endtask
+
+    // header fields of packets that are rejected or cut, lost and timed-out RDATA packets
+    task test_answers();
+      bring_up(1);
+      for (int e = 0; e < 4; e++) begin
+        reg_write(e, REG_ENGINE_CTRL, 1);
+        store_fill(e, 0, 32, 1);
+        store_fill(e, 600, 240, 1);
+        dest_config(e, 1, R1, 4 + e, 1, 200, 200);
+        router.setup_ring(R1, 4 + e, node(e), 1, 200);
+        timeout_in_packet(e);
+        lost_packets(e);
+        wrong_kind(e);
+        fields_applied(e);
+      end
+      finish_traffic(3000);
+      for (int e = 0; e < 4; e++)
+        store_check(e, 600, 240);
+    endtask
+
+    // an acknowledgement, then RDATA, swept across the cycle in which the timer expires
+    task test_expiry();
+      mte_remote peer;
+      bring_up(1);
+      peer = router.remote(R1);
+      for (int e = 0; e < 4; e++) begin
+        reg_write(e, REG_ENGINE_CTRL, 1);
+        store_fill(e, 0, 32, 1);
+        store_fill(e, 800, 40, 1);
+        dest_config(e, 1, R1, 4 + e, 1, 200, 200);
+        router.setup_ring(R1, 4 + e, node(e), 1, 200);
+        reg_write(e, REG_TIMEOUT, 60);
+        peer.hold_credits = 1;
+        race_sweep(e, 0, -15, -1, 60);
+        race_sweep(e, 1, -15, -1, 60);
+        peer.hold_credits = 0;
+        reg_write(e, REG_TIMEOUT, 3000);
+        wait_mesh(500);
+        repeat (100) @(posedge vif.clk);
+        reg_check(e, reg_dest_credit(1), 1);
+      end
+      finish_traffic(3000);
+      for (int e = 0; e < 4; e++)
+        store_check(e, 800, 40);
+    endtask
+
     task run();
       case (test)
         "workload": test_workload();
@@ -2209,6 +2735,8 @@ package mte_bench_pkg;
         end
         "errors": test_errors();
         "timeout": test_timeout();
+        "answers": test_answers();
+        "expiry": test_expiry();
         "mesh": test_mesh();
         "engines": test_engines();
         "reads": begin
