@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+for setup and at SS and FF for hold, with 5% OCV and the specification's
+uncertainties; before the clock tree the clocks are ideal and parasitics
+come from placement. Records of the deciding runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS SS / FF (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - trial synthesis, ``TXN_COUNT`` 16, 32, 64
+     - ``9c9d594``
+     - engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,850 to 5,410 (cells), 11,380 to 11,944 with macros
+   * - first placement, 8 chains
+     - ``c78d74f`` with engine edits that landed in ``c126414``
+     - engine
+     - repair
+     - -47.9
+     - -116.7
+     - +24.2 / +10.0
+     - not routed
+     - not routed
+     - 6,306
+   * - first placement
+     - ``c78d74f``
+     - quad
+     - repair
+     - +0.6
+     - 0
+     - +26.8 / +10.0
+     - not routed
+     - not routed
+     - 5,185
+   * - register read path
+     - ``c2ba65d``
+     - engine
+     - placement
+     - -242.7
+     - -155,808
+     - -10.2 / -11.4
+     - not routed
+     - not routed
+     - 6,296
+   * - inbound grant path
+     - ``c1ea1ea``
+     - engine
+     - placement
+     - -281.8
+     - -92,941
+     - -10.3 / -12.0
+     - not routed
+     - not routed
+     - 6,252
+   * - both paths fixed
+     - ``3e88c73``
+     - engine
+     - repair
+     - +0.2
+     - 0
+     - +27.9 / +10.0
+     - not routed
+     - not routed
+     - 6,251
+   * - clock tree
+     - ``3e88c73``
+     - engine
+     - clock tree and repair
+     - -35.4
+     - -505.9
+     - -17.2 / -20.8
+     - not routed
+     - not routed
+     - 6,962
+
+Records: ``trial_synthesis.rst``, ``engine_placement.rst``,
+``quad_placement.rst``. Pictures: ``mte_engine_place.png`` (commit
+``3e88c73``, repaired) and ``mte_quad_place.png`` (commit ``c78d74f``,
+repaired).
