@@ -18,7 +18,7 @@ all: mte_engine-repair mte_quad-repair
 test: function flow-ci early
 
 function:
-	$(SIGNOFF) run signoff/mte_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_quad
+	$(SIGNOFF) run signoff/mte_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_quad
 	$(SIGNOFF) run signoff/mte_engine.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_engine
 
 early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
