@@ -89,27 +89,28 @@ First review
        receiver, which the spine's cell estimate left out.
      - high
      - Depths stated in the plan and counted at both levels.
-     - trial synthesis cell counts (runs record); spine latency run
+     - trial synthesis counts in the run records; ``make check-latency``
    * - R11
      - Engines flush with the quad's edges leave no edge for 296
        core-port pins per side and no rows for their buffers.
      - high
      - A strip about 6 um wide along the west and east edges.
-     - floorplan check script; sign-off ``electrical``
+     - ``make mte_quad-check`` (floorplan check); sign-off
+       ``electrical``, not run yet
    * - R12
      - 250 ps in the quad, 300 ps in the engine and 40 ps of spread
        exceed the 595 ps cap with the late derate.
      - medium
      - Latest sink 566 ps before derating: quad at most 240 ps, engine
        300 ps mean and 320 ps latest.
-     - own flat insertion and skew script on the routed quad
+     - ``make check-clock`` on the routed quad, not run yet
    * - R13
      - The quad's grid with shared bumps drops about 1.8% against a 1.2%
        share.
      - medium
      - Split of 0.4% engine and 1.6% quad, bumps at 40 um per rail with
        feed points under each pad.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels, not run yet
 
 The kit's simulation model of ``fakeregfile_128x64`` has a single
 address port while its LEF and Liberty are two-port. The project uses its
@@ -150,7 +151,7 @@ Second review
      - high
      - A slot is allocated only when the header leaves, and the timer
        starts once the packet has left. A waiting WRITE holds no slot.
-     - ``test=timeout``; completion model
+     - ``test=timeout``, ``test=rings``; completion model
    * - S4
      - With one generation bit, a late answer to a timed-out READ
        completes the READ that reuses its slot two allocations later.
@@ -158,13 +159,14 @@ Second review
      - The tag holds a 16-bit sequence, which repeats only after 65,536
        allocations; the plan bounds a packet's life in the network at
        65,536 cycles.
-     - ``test=timeout``; completion model
+     - ``test=timeout``, ``test=engines``; completion model
    * - S5
      - Shifting a 0 through the last flop of a reset synchronizer resets
        the flops behind it and clears the chains.
      - high
      - Every synchronized reset is ORed with ``scan_en``.
-     - scan shift simulation through every chain
+     - ``make check-scan`` (the shift simulation through every chain),
+       which fails on ``tests/cases/scan_reset`` where the OR is missing
    * - S6
      - A reset of ``reg_clk`` alone in mid-transfer clears the held address
        and data while the ``clk`` side still captures them.
@@ -172,3 +174,60 @@ Second review
      - The crossing's address and data registers have no reset and load
        only while the request and the returned acknowledge are both low.
      - ``test=reset_reg``
+
+Model checking
+--------------
+
+The protocol models found these cases before the RTL was written to
+them. Each is settled in the plan and covered by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A READ slot times out while its RDATA is being stored, and the
+       packet's last flit completes it a second time.
+     - high
+     - A done slot takes no more flits, and a last flit taken before the
+       timer fires holds the timer until it completes.
+     - ``test=answers``, ``test=expiry``
+   * - M2
+     - An acknowledgement arrives in the cycle in which the timer expires,
+       and both complete the slot.
+     - medium
+     - The answer is taken and the timeout is not.
+     - ``test=expiry``
+   * - M3
+     - The first of two RDATA packets is lost at a link loss, and the
+       final packet completes the READ with status 0.
+     - high
+     - Each READ slot holds the address its next RDATA must carry; a
+       differing packet completes it with status 5.
+     - ``test=answers``
+   * - M4
+     - Credits owed before a ring is re-enabled with a new session leave
+       under the new session, and the producer holds more credits than
+       the ring has room.
+     - high
+     - Owed credits belong to their session; a change of producer or
+       session drops them.
+     - ``test=rings``, ``test=engines``
+   * - M5
+     - A whole WRITE is lost with its credits at a link loss, and the
+       producer waits for credits for ever.
+     - medium
+     - After a link loss software reconfigures the rings whose producers
+       lie across the mesh, with a new session.
+     - message model; the rule is software's
+   * - M6
+     - A packet held between its header and last flit outlives the
+       sequence wrap.
+     - low
+     - The lifetime bound counts a packet until its last flit is taken.
+     - completion model

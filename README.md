@@ -20,11 +20,63 @@ manual (`doc/floorplan.rst`) and the review table
 
 ## Status
 
-FIGURES_STATUS
+Figures below come from commit `3e88c73` for the engine and from
+commit `c78d74f` for the quad, as the run records in `runs/` say. The RTL
+is not frozen yet, and nothing is signed off: no full `signoff run` has
+been made at either level, because neither level is routed.
+
+Closed:
+
+- The specification, interface manual, floorplan manual and review table,
+  with every finding of both reviews and the test or run that covers it.
+- Two Murphi models of the protocol (`make model`), whose six
+  counterexamples are written into the plan and covered by bench runs.
+- The full RTL of both levels: eleven engine units behind SRAM, clock gate
+  and synchronizer wrappers, the spine and the register port, with
+  `TXN_COUNT` set to 16 from trial synthesis.
+- The self-checking testbench with its reference model: twelve runs pass,
+  the workload gives 1000 delivery flits per 1000 cycles each way,
+  mutants catch 30 of 30 and 19 of 20 in control logic (survivor 90, an
+  owed-acknowledgement age compare that matters only with all eight
+  entries in use, stays open), and coverage is 99.6% of lines and 98.9%
+  of branches.
+- Both levels placed on their designed floorplans and repaired at SS and
+  FF within the placed-timing target, with scan flops, clock gates, OCV
+  and uncertainty in. The own checks of scan shift, four-state reset,
+  spine latency and placement figures pass.
+
+Open:
+
+- Clock tree, routing, extraction, GDS and the hand-off views of both
+  levels. The engine reaches its clock tree at -35.4 ps (`runs/README.rst`).
+- The quad has not been run on the engine of commit `3e88c73` or later
+  (eleven chains, register read stage, crossbar change).
+- The full sign-off runs, flat timing across both levels and clock
+  insertion and skew across the quad (`signoff/pending`).
+- The channel between the north and south engines holds 773 of the quad's
+  cells, where the floorplan manual plans only buffers.
+- `make signoff` and RTL freeze.
 
 ## Targets
 
-FIGURES_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| main clock | 889 ps | engine placed +0.2 ps WNS, quad placed +0.6 ps WNS (setup at SS, 5% OCV, 25 ps uncertainty, ideal clocks) | engine `3e88c73`, quad `c78d74f` |
+| hold at SS and FF | 8 ps uncertainty | engine +27.9 / +10.0 ps, quad +26.8 / +10.0 ps after placement repair | same |
+| register clock | 5 ns, asynchronous | constrained, not timed after routing | |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `c12f496` |
+| engine to engine through the spine | at most 4 cycles | 3 cycles, all 16 pairs | `make check-latency`, `cb68ab0` |
+| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16, 41,065 placed | `runs/trial_synthesis.rst` |
+| spine cells | 14,000 estimated | 21,818 synthesized, 27,567 placed | `runs/quad_placement.rst` |
+| SRAM macros | 44 | 44 (11 per engine) | |
+| partition utilization at the start | 53% | 52.5% at the floorplan, 58.4% after scan and repair | engine `3e88c73` |
+| plain channels | under 10 um | 4.344 um | quad `c78d74f` |
+| SLVT share | at most 28% | engine 0.7%, quad 2 cells | same |
+| scan | every flop, chains inside each partition | 11 chains of 697 to 698 flops per engine, 12 of 690 and one of 89 in the quad; shift simulation passes | `make check-scan` |
+| clock insertion | at most 595 ps, skew 100 ps | not measured (no routed clock tree yet) | |
+| static IR drop | 2% per rail (0.4% engine, 1.6% quad) | not measured | |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `c12f496` |
+| coverage | 90% lines and branches | 99.6%, 98.9% | `c12f496` |
 
 ## Building
 
