@@ -90,7 +90,7 @@ come from placement. Records of the deciding runs are beside this file.
      - not routed
      - 6,962
 
-Records: ``trial_synthesis.rst``, ``engine_placement.rst``,
-``quad_placement.rst``. Pictures: ``mte_engine_place.png`` (commit
-``3e88c73``, repaired) and ``mte_quad_place.png`` (commit ``c78d74f``,
-repaired).
+The records are Trial synthesis of the engine, Engine placement at
+889 ps and Quad placement at 889 ps. The pictures are of the repaired
+engine of commit ``3e88c73`` (``mte_engine_place.png``) and of the
+repaired quad of commit ``c78d74f`` (``mte_quad_place.png``).

@@ -13,10 +13,10 @@ and scan distribution.
 
 ![quad placed](runs/mte_quad_place.png)
 
-The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
-manual with every port and register (`doc/interface.rst`), the floorplan
-manual (`doc/floorplan.rst`) and the review table
-(`doc/design_review.rst`). Runs and their records are in `runs/`.
+The specification is in `doc/`: the Abadan-MTE plan, the Abadan-MTE
+interface manual with every port and register, the Abadan-MTE floorplan
+manual and the Abadan-MTE design review. The table of runs and the
+records of the deciding runs are in `runs/`.
 
 ## Status
 
@@ -31,7 +31,7 @@ Closed:
   with every finding of both reviews and the test or run that covers it.
 - Two Murphi models of the protocol (`make model`), whose six
   counterexamples are written into the plan and covered by bench runs.
-- The full RTL of both levels: eleven engine units behind SRAM, clock gate
+- The full RTL of both levels: thirteen engine units behind SRAM, clock gate
   and synchronizer wrappers, the spine and the register port, with
   `TXN_COUNT` set to 16 from trial synthesis.
 - The self-checking testbench with its reference model: twelve runs pass,
@@ -48,7 +48,7 @@ Closed:
 Open:
 
 - Clock tree, routing, extraction, GDS and the hand-off views of both
-  levels. The engine reaches its clock tree at -35.4 ps (`runs/README.rst`).
+  levels. The engine reaches its clock tree at -35.4 ps (see Runs).
 - The quad has not been run on the engine of commit `3e88c73` or later
   (eleven chains, register read stage, crossbar change).
 - The full sign-off runs, flat timing across both levels and clock
@@ -66,8 +66,8 @@ Open:
 | register clock | 5 ns, asynchronous | constrained, not timed after routing | |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `c12f496` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 16 pairs | `make check-latency`, `cb68ab0` |
-| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16, 41,065 placed | `runs/trial_synthesis.rst` |
-| spine cells | 14,000 estimated | 21,818 synthesized, 27,567 placed | `runs/quad_placement.rst` |
+| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16, 41,065 placed | Trial synthesis of the engine, `9c9d594` and `3e88c73` |
+| spine cells | 14,000 estimated | 21,818 synthesized, 27,567 placed | Quad placement at 889 ps, `c78d74f` |
 | SRAM macros | 44 | 44 (11 per engine) | |
 | partition utilization at the start | 53% | 52.5% at the floorplan, 58.4% after scan and repair | engine `3e88c73` |
 | plain channels | under 10 um | 4.344 um | quad `c78d74f` |
