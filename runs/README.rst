@@ -79,6 +79,26 @@ come from placement. Records of the deciding runs are beside this file.
      - not routed
      - not routed
      - 6,251
+   * - after the completion fixes
+     - ``c12f496``
+     - engine
+     - repair
+     - +0.2
+     - 0
+     - +25.2 / +10.1
+     - not routed
+     - not routed
+     - 6,273
+   * - on the current engine
+     - ``c12f496``
+     - quad
+     - repair
+     - +8.0
+     - 0
+     - +28.7 / +10.1
+     - not routed
+     - not routed
+     - 5,208
    * - clock tree
      - ``3e88c73``
      - engine

@@ -89,6 +89,12 @@ and south edges with their lane channels, the descriptor ring and
 completion queue at the west end, and the logic towards the spine edge
 on the east.
 
+The RTL fixes of commit ``c12f496`` (RDATA completion against the timer,
+clock gates open in reset) added about 30 flops. On that RTL the engine
+repaired to +0.2 ps WNS, 0 TNS and +25.2 / +10.1 ps of hold at SS / FF,
+with 41,633 cells, 6,273 um2 and 1.3% SLVT. Its eleven chains hold 700 to
+701 flops, which the floorplan check's bound of about 700 flops allows.
+
 Not run here: clock tree, routing, extraction and sign-off timing. The
 macros' timing rests on their single typical Liberty view, derated by
 10%, so the macro paths are estimates.

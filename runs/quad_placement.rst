@@ -48,5 +48,38 @@ holds 773 cells of the quad's logic, 202 of them scan flops, where the
 floorplan manual plans only buffers. The own figures check counts them
 and does not fail on them.
 
+Second run, commit ``c12f496``
+------------------------------
+
+The quad was run again on the current RTL (57 scan bits, the engine with
+eleven chains, the register read stage and the crossbar change), with
+views of the repaired engine of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+     - repaired
+   * - setup WNS at SS (ps)
+     - +8.0
+     - +8.0
+   * - setup TNS at SS (ps)
+     - 0
+     - 0
+   * - hold WNS at SS / FF (ps)
+     - +17.4 / +3.3
+     - +28.7 / +10.1
+   * - standard cells
+     - 27,727
+     - 27,786
+   * - SLVT share
+     - 0%
+     - 0%
+
+The die is 376.70 x 284.04 um with a spine column of 43.20 um. The quad's
+twelve ``clk`` chains hold 690 to 691 flops and its ``reg_clk`` chain 89.
+The floorplan check passes.
+
 Not run here: the quad on the routed engine's views, its clock tree and
 routing, and flat timing across both levels.

@@ -20,8 +20,8 @@ records of the deciding runs are in `runs/`.
 
 ## Status
 
-Figures below come from commit `3e88c73` for the engine and from
-commit `c78d74f` for the quad, as the run records in `runs/` say. The RTL
+Figures below come from commit `c12f496` for both levels, as the run
+records in `runs/` say; the picture is of the quad of commit `c78d74f`. The RTL
 is not frozen yet, and nothing is signed off: no full `signoff run` has
 been made at either level, because neither level is routed.
 
@@ -49,8 +49,8 @@ Open:
 
 - Clock tree, routing, extraction, GDS and the hand-off views of both
   levels. The engine reaches its clock tree at -35.4 ps (see Runs).
-- The quad has not been run on the engine of commit `3e88c73` or later
-  (eleven chains, register read stage, crossbar change).
+- The quad is placed on views of the placed engine, which carry no clock
+  tree, so its engine paths are estimates.
 - The full sign-off runs, flat timing across both levels and clock
   insertion and skew across the quad (`signoff/pending`).
 - The channel between the north and south engines holds 773 of the quad's
@@ -61,18 +61,18 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine placed +0.2 ps WNS, quad placed +0.6 ps WNS (setup at SS, 5% OCV, 25 ps uncertainty, ideal clocks) | engine `3e88c73`, quad `c78d74f` |
-| hold at SS and FF | 8 ps uncertainty | engine +27.9 / +10.0 ps, quad +26.8 / +10.0 ps after placement repair | same |
+| main clock | 889 ps | engine placed +0.2 ps WNS, quad placed +8.0 ps WNS (setup at SS, 5% OCV, 25 ps uncertainty, ideal clocks) | `c12f496` |
+| hold at SS and FF | 8 ps uncertainty | engine +25.2 / +10.1 ps, quad +28.7 / +10.1 ps after placement repair | `c12f496` |
 | register clock | 5 ns, asynchronous | constrained, not timed after routing | |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `c12f496` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 16 pairs | `make check-latency`, `cb68ab0` |
-| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16, 41,065 placed | Trial synthesis of the engine, `9c9d594` and `3e88c73` |
-| spine cells | 14,000 estimated | 21,818 synthesized, 27,567 placed | Quad placement at 889 ps, `c78d74f` |
+| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16 (`9c9d594`), 41,633 placed (`c12f496`) | Trial synthesis of the engine |
+| spine cells | 14,000 estimated | 21,818 synthesized, 27,786 placed | Quad placement at 889 ps, `c12f496` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.5% at the floorplan, 58.4% after scan and repair | engine `3e88c73` |
+| partition utilization at the start | 53% | 52.5% at the floorplan, 58.5% after scan and repair | engine `c12f496` |
 | plain channels | under 10 um | 4.344 um | quad `c78d74f` |
-| SLVT share | at most 28% | engine 0.7%, quad 2 cells | same |
-| scan | every flop, chains inside each partition | 11 chains of 697 to 698 flops per engine, 12 of 690 and one of 89 in the quad; shift simulation passes | `make check-scan` |
+| SLVT share | at most 28% | engine 1.3%, quad 0% | `c12f496` |
+| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes on the engine (`cb68ab0`, 697 to 698 flops) | `make check-scan` |
 | clock insertion | at most 595 ps, skew 100 ps | not measured (no routed clock tree yet) | |
 | static IR drop | 2% per rail (0.4% engine, 1.6% quad) | not measured | |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `c12f496` |
