@@ -69,7 +69,7 @@ Open:
 | engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16 (`9c9d594`), 41,633 placed (`c12f496`) | Trial synthesis of the engine |
 | spine cells | 14,000 estimated | 21,818 synthesized, 27,786 placed | Quad placement at 889 ps, `c12f496` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.5% at the floorplan, 58.5% after scan and repair | engine `c12f496` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 58.5% after scan and repair | engine `c12f496` |
 | plain channels | under 10 um | 4.344 um | quad `c78d74f` |
 | SLVT share | at most 28% | engine 1.3%, quad 0% | `c12f496` |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes on the engine (`cb68ab0`, 697 to 698 flops) | `make check-scan` |
