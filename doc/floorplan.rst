@@ -183,6 +183,32 @@ macros on one tree that arrives well before the flops. Clock gates are
 the RTL's ``mte_clock_gate`` instances, balanced as part of the register
 tree.
 
+The engine's tree is built of SLVT buffers (BUFx12, with a BUFx16f at
+the root), with clusters of at most 16 sinks within 30. Each SRAM clock
+pin joins the leaf net whose driver stands nearest to it. The tree
+builder balances the branches behind clock gates only coarsely, and their
+flops arrive up to 35 ps before the ungated ones. The flow therefore
+measures each gate's flops against the mean of the ungated flops of their
+clock, and puts delay buffers (BUFx4) in front of every gate whose flops
+are early by more than half a buffer's delay. The same step serves the
+spine's gates in the quad.
+
+In the quad the spine's tree is built first, with the engine clock pins
+held back and the ``clk`` pin moved to the quad's centre for the time of
+the build, so that the tree's root and its delay buffers stand where the
+trunk ends. The pin then returns to the south edge, and the trunk is put
+between it and the tree: a buffer 2 from the pin and then one at least
+every 40 up to the centre, all BUFx16f. The centre drives the spine's
+tree, and the two arm buffers at the spine's edges, which drive a BUFx12
+tap 2 from each engine clock pin. The engine's slow timing view gives the
+latency from its clock pin to its registers as the shortest and longest
+clock tree path, and an engine's registers are taken to arrive at its
+clock pin's arrival plus the mean of the two. BUFx4 delay buffers at the
+centre then hold back the earlier of the two branches, the spine's tree
+or the H-tree, until the engines' registers and the spine's flops arrive
+within half a buffer's delay of each other. The tree is balanced in this
+way, by the views of the routed engine, and has no useful skew.
+
 Power grid
 ----------
 
@@ -243,6 +269,40 @@ at every crossing with an M7 strap, and its drop stays near 0.2% by the
 plan's estimate, so it is given 0.4%. The quad keeps the remaining 1.6%
 for the path from the bumps down through M9, M8 and M7, where the SRAMs'
 1.4 W/mm2 (each SRAM taken at 3 mW) and the bump pitch of 40 set the drop.
+
+Routing
+-------
+
+Signals are routed from M2, up to M6 in the engine and M7 in the quad,
+and clock nets from M4 on the same top layers. Their parasitics are
+estimated on M5 until extraction. Global routing holds back a share of
+each layer's tracks, most on the layers that carry the cells' pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks held back
+   * - M2
+     - 50%
+   * - M3
+     - 30%
+   * - M4
+     - 25%
+   * - M5, M6, M7
+     - 20%
+
+Detailed routing starts only from a global route that has no overflow.
+The kit has no antenna rules and no diode cell, so the antenna check is
+kept and its repair by layer jumpers runs only on a violation. The ECO
+stage reads the routed block's extracted parasitics and, where hold or a
+slew or capacitance limit is missed, repairs it with the cells that were
+not changed locked in place, takes out the wires of every net whose pins
+changed or moved and routes them again. Plain filler cells of each
+threshold voltage then close every row, the taps stay, and the GDS is
+streamed with the kit's layer map and every cell as an instance. The
+SRAM macros, which the kit ships without a layout, stay empty cells, and
+the quad's engines are the routed engine's own GDS.
 
 Engine port budgets
 -------------------

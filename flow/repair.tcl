@@ -1,6 +1,15 @@
 set input 6_place.odb
 source [file dirname [info script]]/load.tcl
 
+# tie cells
+# Synthesis gives each constant a single tie cell for the whole block, some 2,500 pins on one net that repair
+# leaves alone, so every load gets a tie cell of its own beside it.
+foreach cell {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  set port [get_name [lindex [get_lib_pins */$cell/*] 0]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # electrical repair

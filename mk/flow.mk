@@ -38,8 +38,8 @@ mte_engine_DENSITY := 0.60
 mte_engine_BLACKBOXES :=
 mte_engine_VIEWS :=
 mte_engine_CLOCK_TREE := flow/clock_engine.tcl
-mte_engine_CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
-mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+mte_engine_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
+mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 mte_engine_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
@@ -55,8 +55,8 @@ mte_quad_DENSITY := 0.55
 mte_quad_BLACKBOXES := mte_engine
 mte_quad_VIEWS := $(FLOW_ENGINE_VIEWS)/mte_engine.lef $(foreach corner,ss tt ff,$(FLOW_ENGINE_VIEWS)/mte_engine_$(corner).lib)
 mte_quad_CLOCK_TREE := flow/clock_quad.tcl
-mte_quad_CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
-mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+mte_quad_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
+mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 
@@ -106,10 +106,10 @@ $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef)
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
 
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $$($(1)_GDS) $$(call content,flow/gds.py)
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
-	  -rd def_file=$$(@D)/6_final.def -rd gds_file=$$@ -r flow/gds.py 2>&1 | tee $$(@D)/11_gds.log
+	$$($(1)_ENV) $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
+	  -rd def_file=$$(@D)/6_final.def -rd gds_file=$$@ -r flow/gds.py > $$(@D)/11_gds.log 2>&1 || (cat $$(@D)/11_gds.log; false)
 
-.PHONY: $(foreach stage,$(FLOW_STAGES),$(1)-$(stage) redo-$(1)-$(stage)) $(1)-gds $(1)-image $(1)-check clean-$(1)
+.PHONY: $(foreach stage,$(FLOW_STAGES) gds,$(1)-$(stage) redo-$(1)-$(stage)) $(1)-image $(1)-check clean-$(1)
 $(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-tapcell: $(FLOW_BUILD)/$(1)/3_tapcell.odb
@@ -147,6 +147,10 @@ redo-$(1)-route:
 	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route_extract.log -exit flow/extract.tcl
 redo-$(1)-eco:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
+redo-$(1)-gds:
+	$$($(1)_ENV) $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
+	  -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd gds_file=$(FLOW_BUILD)/$(1)/6_final.gds -r flow/gds.py \
+	  > $(FLOW_BUILD)/$(1)/11_gds.log 2>&1 || (cat $(FLOW_BUILD)/$(1)/11_gds.log; false)
 redo-$(1)-final:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/11_final.log -exit flow/final.tcl
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/11_final_extract.log -exit flow/extract.tcl
@@ -184,7 +188,12 @@ FLOW_HANDOFF_ENGINE := $(mte_quad_VIEWS) $(FLOW_BUILD)/mte_engine/6_final.gds $(
 FLOW_HANDOFF_QUAD := $(FLOW_BUILD)/mte_quad/6_final.gds $(FLOW_BUILD)/mte_quad/6_final.v $(FLOW_BUILD)/mte_quad/6_final.sdc \
   $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/mte_quad/6_final_$(corner).spef)
 
-.PHONY: mte_engine-abstract mte_engine-views mte_quad-views views gds flow-check flow-ci
+redo-mte_engine-views:
+	$(mte_engine_ENV) FLOW_VIEW=lef $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/mte_engine/abstract_lef.log -exit flow/abstract.tcl
+	$(foreach corner,ss tt ff,$(mte_engine_ENV) FLOW_VIEW=$(corner) FLOW_CORNERS=$(corner) $(OPENROAD) -no_init -no_splash \
+	  -log $(FLOW_BUILD)/mte_engine/abstract_$(corner).log -exit flow/abstract.tcl &&) true
+
+.PHONY: mte_engine-abstract mte_engine-views redo-mte_engine-views mte_quad-views views gds flow-check flow-ci
 mte_engine-abstract: $(mte_quad_VIEWS)
 mte_engine-views: $(FLOW_HANDOFF_ENGINE)
 mte_quad-views: $(FLOW_HANDOFF_QUAD)

@@ -1,0 +1,104 @@
+set input 10_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+
+foreach corner $corners {
+  read_spef -corner $corner $results/10_route_$corner.spef
+}
+
+# what the routed layout misses
+proc hold_slack {} {
+  set worst inf
+  foreach corner $::corners {
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene $corner min])}]
+  }
+  return $worst
+}
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  return [string trim [sta::redirect_string_end]]
+}
+set hold [hold_slack]
+set electrical [electrical_misses]
+puts [format "eco: hold %.1f ps before the repair" $hold]
+if {$electrical ne ""} { puts $electrical }
+
+if {$hold < 0 || $electrical ne ""} {
+  set block [ord::get_db_block]
+
+  # net pins and places before the repair
+  proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+  }
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # repair
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -hold -hold_margin 5
+
+  # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    incr mended
+  }
+  puts "eco: $mended delay cells in front of hold endpoints"
+
+  # Cells that the repair left alone are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # The wires of every net whose pins changed or moved are taken out for the router.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $results/10_eco_drc.rpt -output_maze $results/10_eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+  }
+
+  estimate_parasitics -global_routing
+  puts [format "eco: hold %.1f ps after the repair, estimated" [hold_slack]]
+} else {
+  puts "eco: nothing to repair"
+}
+
+write_db $results/10_eco.odb
