@@ -92,6 +92,8 @@ installs the Debian package `rumur` when it is missing.
 | `make test` | the test command that CI runs: `signoff run --only lock,design,bench,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make mte_engine-repair`, `make mte_quad-repair` | a level through placement and repair; any stage alone as `LEVEL-STAGE`, or again from the previous database as `redo-LEVEL-STAGE` |
 | `make mte_engine-abstract` | the engine's LEF and Liberty views for the quad |
+| `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing |
+| `make check-cases` | each own check run on its bad input in `tests/cases`, which it must fail |
 | `make model` | the two Murphi models of the protocol (outside CI, about nine minutes) |
 
 Build results go to `build/`, which may be a link to a kept folder. A
