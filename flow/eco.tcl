@@ -7,6 +7,9 @@ foreach corner $corners {
 }
 
 # what the routed layout misses
+proc setup_slack {} {
+  return [expr {1e12 * [sta::worst_slack_scene ss max]}]
+}
 proc hold_slack {} {
   set worst inf
   foreach corner $::corners {
@@ -19,19 +22,21 @@ proc electrical_misses {} {
   report_check_types -max_slew -max_capacitance -violators
   return [string trim [sta::redirect_string_end]]
 }
+set setup [setup_slack]
 set hold [hold_slack]
 set electrical [electrical_misses]
-puts [format "eco: hold %.1f ps before the repair" $hold]
+puts [format "eco: setup %.1f ps, hold %.1f ps before the repair" $setup $hold]
 if {$electrical ne ""} { puts $electrical }
 
-if {$hold < 0 || $electrical ne ""} {
+if {$setup < 0 || $hold < 0 || $electrical ne ""} {
   set block [ord::get_db_block]
 
   # net pins and places before the repair
   proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     return [lsort $pins]
   }
@@ -48,6 +53,7 @@ if {$hold < 0 || $electrical ne ""} {
   # repair
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 5
 
   # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.
@@ -96,7 +102,7 @@ if {$hold < 0 || $electrical ne ""} {
   }
 
   estimate_parasitics -global_routing
-  puts [format "eco: hold %.1f ps after the repair, estimated" [hold_slack]]
+  puts [format "eco: setup %.1f ps, hold %.1f ps after the repair, estimated" [setup_slack] [hold_slack]]
 } else {
   puts "eco: nothing to repair"
 }

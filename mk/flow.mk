@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
+# One thread count for every run, since the placer and router repeat exactly only at a fixed count.
+FLOW_THREADS ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_ENGINE_VIEWS ?= $(FLOW_BUILD)/mte_engine
 YOSYS ?= yosys
@@ -87,7 +88,7 @@ $(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/5_scan.odb $$(call content,fl
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/6_place.log -exit flow/place.tcl
 $(FLOW_BUILD)/$(1)/7_repair.odb: $(FLOW_BUILD)/$(1)/6_place.odb $$(call content,flow/repair.tcl flow/report.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/7_repair.log -exit flow/repair.tcl
-$(FLOW_BUILD)/$(1)/8_cts.odb: $(FLOW_BUILD)/$(1)/7_repair.odb $$(call content,flow/cts.tcl $$($(1)_CLOCK_TREE) flow/clock_report.tcl flow/report.tcl)
+$(FLOW_BUILD)/$(1)/8_cts.odb: $(FLOW_BUILD)/$(1)/7_repair.odb $$(call content,flow/cts.tcl $$($(1)_CLOCK_TREE) flow/clock_gates.tcl flow/clock_report.tcl flow/report.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/8_cts.log -exit flow/cts.tcl
 $(FLOW_BUILD)/$(1)/9_grt.odb: $(FLOW_BUILD)/$(1)/8_cts.odb $$(call content,flow/global_route.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/9_grt.log -exit flow/global_route.tcl

@@ -307,7 +307,6 @@ module mte_rings (
   for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring
     logic base_clk;
     logic control_clk;
-    logic head_clk;
 
     // the gates stay open in reset, so that the reset also reaches these registers where it is applied
     // without an edge (a reset held from power-up in simulation)
@@ -323,13 +322,6 @@ module mte_rings (
       .enable(control_load[ring] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(control_clk)
-    );
-
-    mte_clock_gate u_head_gate (
-      .clk(clk),
-      .enable(head_load[ring] || !rst_n),
-      .scan_en(scan_en),
-      .gated_clk(head_clk)
     );
 
     logic [9:0]  ring_base_value;
@@ -358,10 +350,13 @@ module mte_rings (
       end
     end
 
-    always_ff @(posedge head_clk or negedge rst_n) begin
+    // The head takes a load enable in place of a clock gate: its enable comes from the range check of a
+    // register write, which a gate's earlier clock and setup time leave too little of the cycle (placement
+    // and global route of the engine).
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ring_head_value <= '0;
-      end else begin
+      end else if (head_load[ring]) begin
         ring_head_value <= head_load_value;
       end
     end
