@@ -30,6 +30,69 @@ foreach iterm $engine_pins {
 }
 puts "clock: [llength $engine_pins] engine clock pins held back"
 
+# clock gates by region
+# Some spine gates have flops both on the spine and in the channels between the engines. The tree builder's
+# points for such a net fall on the engines, and its buffers are pushed into the channels, so flops on the spine
+# hang on a channel leaf over 100 away. Each region's flops therefore get a gate of their own, a copy of the
+# first with the same inputs, at the centre of those flops.
+set west_edge [$die xMin]
+set east_edge [$die xMax]
+foreach iterm $engine_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[$box xMax] < [lindex [centre $die] 0]} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+}
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set groups [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set x [lindex [centre [$iterm getBBox]] 0]
+    set region [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "spine")}]
+    dict lappend groups $region $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set sizes {}
+  dict for {region loads} $groups {
+    lappend sizes [list [llength $loads] $region]
+  }
+  set first 1
+  foreach size [lsort -integer -decreasing -index 0 $sizes] {
+    set region [lindex $size 1]
+    set loads [dict get $groups $region]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [centre [$iterm getBBox]] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set inst $gate
+    if {!$first} {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+      foreach pin {CLK ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gate getName]_${region}_gclk]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+    set first 0
+  }
+}
+puts "clock: $clones clock gates copied for their flops in another region"
+
 # spine and register port trees
 # The clk pin stands at the quad's centre while the tree is built, so that the tree builder's root buffer and its
 # delay buffers stand where the trunk will end. The pin then goes back to the south edge.
@@ -101,6 +164,11 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
     error "clock: the engine view gives no $kind"
   }
   lappend internal $value
+}
+# Only a view of the engine with its tree serves. A placed engine's view has a shortest clock tree path of 0 and
+# the engine's whole clock net as its pin's load, which no tap drives in time.
+if {[lindex $internal 0] == 0} {
+  error "clock: the engine view has no clock tree (shortest clock tree path 0)"
 }
 set engine_latency [expr {[tcl::mathop::+ {*}$internal] / 2}]
 puts [format "clock: engine latency %.1f ps from its view" $engine_latency]

@@ -72,6 +72,15 @@ foreach name $engines {
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
 }
 
+# channels between the north and south engines
+# Soft blockages keep the global placer's logic out of the channels, which are for buffers only. Without them the
+# spine's flops spread into the channels, and their clock gates' trees with them.
+foreach column [list $west_x $east_x] {
+  set blockage [odb::dbBlockage_create $block [expr {round($column * $dbu)}] [expr {round(($engine_y + $engine_height) * $dbu)}] \
+    [expr {round(($column + $engine_width) * $dbu)}] [expr {round($north_y * $dbu)}]]
+  $blockage setSoft
+}
+
 # core ports beside their engine
 # Each quad pin takes the height of the engine pin on its net, so a port and its buffer sit straight across the strip.
 set placed 0

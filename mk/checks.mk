@@ -20,9 +20,14 @@ check_netlist = CHECK_DATABASE=$(1) CHECK_NETLIST=$(2) $(OPENROAD) -no_init -no_
 .PHONY: checks check-scan check-scan-mte_engine check-scan-mte_quad check-xprop check-latency check-figures \
   check-figures-mte_engine check-figures-mte_quad check-clock check-flat check-flat-func check-flat-shift \
   check-placed-netlists check-clock-placed check-flat-placed check-cases check-scan-case check-xprop-case check-latency-case \
-  check-figures-case check-flat-case
+  check-figures-case check-flat-case check-power-sources check-power-sources-case
 
-checks: check-scan check-xprop check-latency check-figures check-flat
+checks: check-scan check-xprop check-latency check-figures check-flat check-power-sources
+
+# the quad's sign-off feed points against the power stage's bumps
+check-power-sources:
+	@scripts/run_check.sh power-sources 60 $(CHECK_BUILD)/power_sources.log \
+	  $(PYTHON) scripts/power_sources.py --bumps $(FLOW_BUILD)/mte_quad/bumps.tsv --config signoff/mte_quad.toml
 
 # scan shift through every chain
 check-scan: check-scan-mte_engine check-scan-mte_quad
@@ -99,7 +104,11 @@ check-flat-placed: check-placed-netlists
 	done; exit $$status
 
 # bad inputs under tests/cases, each of which its check must fail
-check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case
+check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case check-power-sources-case
+
+check-power-sources-case:
+	@! scripts/run_check.sh power-sources-case 60 $(CHECK_BUILD)/cases/power_sources.log \
+	  $(PYTHON) scripts/power_sources.py --name power-sources-case --bumps tests/cases/power_sources/bumps.tsv --config signoff/mte_quad.toml
 
 check-scan-case:
 	@! scripts/run_check.sh scan-case 600 $(CHECK_BUILD)/cases/scan.log \

@@ -50,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan form and stitches the chains after the power grid"
 
+# register bits above 26
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_rdata[27]", "cfg_rsp_rdata[28]", "cfg_rsp_rdata[29]", "cfg_rsp_rdata[30]", "cfg_rsp_rdata[31]"]
+reason = "no register holds these bits, which read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "no register holds these bits, so writes ignore them"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
