@@ -804,12 +804,17 @@ package mte_bench_pkg;
         fail($sformatf("delivery rate with the mesh %0d flits per 1000 cycles, at least 1000 required", figure));
 
       // reads across the mesh after the window
+      // engine 0's READ takes sequence 100, so that its completion carries a tag with bit 6 set
       plan[3].delete();
       plan[3].push_back(read_desc(200, R1, 64, 40, 200));
+      plan[0].delete();
+      plan[0].push_back(read_desc(201, R1, 100, 20, 300));
       start_tile(3, plan[3], 2);
+      start_tile(0, plan[0], 2);
       void'(router.send_read(R1, 2, 256, 20, 0, 0));
-      wait_tiles(5, 4000);
+      wait_tiles(6, 4000);
       finish_traffic(6000);
+      store_check(0, 300, 20);
       store_check(0, 512, 512);
       store_check(3, 0, 256);
     endtask
@@ -1421,6 +1426,23 @@ package mte_bench_pkg;
       if (router.dest_credits(R0, 1, 6) != 85)
         fail($sformatf("R0 holds %0d credits after the ring was enabled again, 85 expected", router.dest_credits(R0, 1, 6)));
       reg_check(1, reg_ring_tail(6), 1);
+
+      // a delivery cut by a disable stays rejected when the ring is enabled again before its last flit
+      item = router.send_write(R0, 1, 6, 16);
+      item.hold_after = 3;
+      item.fixed_reason = 3;
+      wait_sent(item, 3, 500);
+      repeat (30) @(posedge vif.clk);
+      reg_write(1, reg_ring_ctrl(6), 32'((R0 << 8) | (3 << 16)));
+      reg_write(1, reg_ring_ctrl(6), 32'(1 | (R0 << 8) | (3 << 16)));
+      item.released = 1;
+      wait_mesh(1000);
+      repeat (150) @(posedge vif.clk);
+      reg_check(1, reg_ring_head(6), 1);
+      reg_check(1, reg_ring_tail(6), 1);
+      reg_check(1, REG_REJECT_COUNT, 1);
+      if (router.dest_credits(R0, 1, 6) != 85)
+        fail($sformatf("R0 holds %0d credits after a delivery cut by a disable, 85 expected", router.dest_credits(R0, 1, 6)));
       router.stream(R0, 1, 6, 16, 7, 0);
       start_rings(1, '{6}, 1);
 
@@ -1603,8 +1625,9 @@ package mte_bench_pkg;
       plan.push_back(read_desc(21, R0, 0, 10, 700));
       plan.push_back(descriptor(22, 3, R0, 0, 0, 1));
       plan.push_back(write_desc(23, node(3), 5, 32, 16));
+      plan.push_back(write_desc(24, node(1), 5, 0, 22));
       post_descs(2, plan);
-      wait_cq(2, 24, 3000);
+      wait_cq(2, 25, 3000);
       cq_service(2, taken);
       store_check(2, 600, 8);
       ring_service(3, 5, 1);
@@ -1615,7 +1638,7 @@ package mte_bench_pkg;
         plan.push_back(descriptor(30 + i, 4 + i, node(3), 0, 0, 1));
       post_descs(2, plan);
       start = cycle;
-      wait_cq(2, 30, 100);
+      wait_cq(2, 31, 100);
       cq_service(2, taken);
       finish_traffic(4000);
     endtask
@@ -2226,6 +2249,8 @@ package mte_bench_pkg;
       for (int e = 0; e < 4; e++) begin
         ring_notices(e);
         owed_ages(e);
+        eighth_ack(e);
+        ack_beside_rejects(e);
         self_traffic(e);
       end
       finish_traffic(4000);
@@ -2283,6 +2308,75 @@ package mte_bench_pkg;
         fail($sformatf("engine %0d sent %0d credit NOTIFY packets for ring 8, 1 expected", e, router.notify_credits[e] - count));
       else if (router.notify_cycle[e] < written + 80 || router.notify_cycle[e] > answered + 80 + 20)
         fail($sformatf("engine %0d credit NOTIFY %0d cycles after the first RING_HEAD write, NOTIFY_DELAY 80", e, router.notify_cycle[e] - written));
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // seven acknowledgements owed to R1 and an eighth to R0, which rides the next header to R0
+    task eighth_ack(int e);
+      mte_item burst[$];
+      mte_item item;
+      longint asked;
+      int key;
+      reg_write(e, REG_NOTIFY_DELAY, 200);
+      reg_write(e, reg_ring_ctrl(5), 32'((R1 << 8) | (5 << 16)));
+      ring_config(e, 5, 640, 20, R0, 9);
+      router.setup_dest(R0, e, 5, 9, 20, 20);
+      for (int i = 0; i < 7; i++)
+        burst.push_back(router.send_write(R1, e, 3, 1));
+      item = router.send_write(R0, e, 5, 1);
+      wait_sent(item, 2, 300);
+      repeat (30) @(posedge vif.clk);
+      asked = cycle;
+      void'(router.send_read(R0, e, 0, 1, 0, 0));
+      wait_answer(item, 400);
+      key = router.request_key(R0, item.tag);
+      if (!router.ack_cycle.exists(key))
+        fail($sformatf("engine %0d sent no acknowledgement to R0", e));
+      else if (router.ack_cycle[key] > asked + 60)
+        fail($sformatf("engine %0d acknowledged R0's WRITE %0d cycles after R0's READ, with seven others owed to R1", e, router.ack_cycle[key] - asked));
+      foreach (burst[i])
+        wait_answer(burst[i], 600);
+      ring_service(e, 3, 1);
+      ring_service(e, 5, 1);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // a WRITE header that leaves while REJECTs wait for VC1 credits carries the acknowledgement owed to its node
+    task ack_beside_rejects(int e);
+      logic [127:0] plan[$];
+      mte_item item;
+      longint start;
+      longint previous;
+      int key;
+      int taken;
+      wait_mesh(500);
+      repeat (60) @(posedge vif.clk);
+      reg_write(e, REG_NOTIFY_DELAY, 200);
+      item = router.send_write(R1, e, 3, 1);
+      wait_sent(item, 2, 300);
+      repeat (30) @(posedge vif.clk);
+      // the router keeps back its VC1 credits, so that the REJECTs queue up and VC1 always shows a header
+      router.hold_returns[1] = 1;
+      for (int i = 0; i < 40; i++)
+        void'(router.send_read(R0, e, 1020, 8, 0, 0));
+      repeat (100) @(posedge vif.clk);
+      plan.push_back(write_desc(95, R1, 10 + e, 16, 1));
+      previous = router.request_cycle[e];
+      start = cycle;
+      post_descs(e, plan);
+      while (router.request_cycle[e] == previous && cycle - start < 300)
+        @(posedge vif.clk);
+      key = router.request_key(R1, item.tag);
+      if (router.request_cycle[e] == previous)
+        fail($sformatf("engine %0d sent no WRITE to R1 while its REJECTs waited", e));
+      else if (!router.ack_cycle.exists(key) || router.ack_cycle[key] != router.request_cycle[e])
+        fail($sformatf("engine %0d WRITE header to R1 left without the acknowledgement owed to R1", e));
+      router.hold_returns[1] = 0;
+      wait_answer(item, 400);
+      wait_mesh(1000);
+      wait_cq(e, model.eng[e].cq.size(), 500);
+      cq_service(e, taken);
+      ring_service(e, 3, 1);
       reg_write(e, REG_NOTIFY_DELAY, 12);
     endtask
 

@@ -22,6 +22,7 @@ package mte_mesh_pkg;
     bit raw = 0;
     int hold_after = -1;
     bit released = 0;
+    int fixed_reason = 0;
     int sent = 0;
     longint first_cycle = 0;
     int stale_answers = 0;
@@ -188,7 +189,9 @@ package mte_mesh_pkg;
     int notify_acks[4];
     int notify_credits[4];
     longint notify_cycle[4];
+    longint request_cycle[4];
     longint ack_cycle[int];
+    bit hold_returns[2];
 
     bit peer_up = 0;
     bit peer_driven = 0;
@@ -212,7 +215,10 @@ package mte_mesh_pkg;
         notify_acks[e] = 0;
         notify_credits[e] = 0;
         notify_cycle[e] = 0;
+        request_cycle[e] = 0;
       end
+      for (int vc = 0; vc < 2; vc++)
+        hold_returns[vc] = 0;
     endfunction
 
     function mte_remote remote(int node);
@@ -454,7 +460,9 @@ package mte_mesh_pkg;
         request = requests[request_key(item.remote, item.tag)];
         for (int i = 0; i < item.flits.size(); i++)
           masks.push_back('1);
-        reason = model.deposit(e, item.remote, item.ring, item.session, item.flits, masks);
+        reason = item.fixed_reason;
+        if (reason == 0)
+          reason = model.deposit(e, item.remote, item.ring, item.session, item.flits, masks);
         if (reason != 0)
           model.eng[e].reject++;
         request.reason = reason;
@@ -781,6 +789,7 @@ package mte_mesh_pkg;
         take_credit(peer, e, field(h, 67, 64), field(h, 63, 60), field(h, 59, 49));
       case (kind)
         KIND_WRITE, KIND_READ: begin
+          request_cycle[e] = cycle;
           if (model.expect_tx[e].size() == 0) begin
             fail($sformatf("engine %0d sent an unexpected request %h", e, h));
             return;
@@ -1070,7 +1079,7 @@ package mte_mesh_pkg;
           end
           if (announce_left > 0) begin
             pulse[v] = 1;
-          end else if (return_pending[v] > 0) begin
+          end else if (return_pending[v] > 0 && !hold_returns[v]) begin
             pulse[v] = 1;
             return_pending[v]--;
           end
