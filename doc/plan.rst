@@ -269,7 +269,10 @@ a stored WRITE is written. When software frees ring space by writing
 ``RING_HEAD``, the freed flits are added to the ring's owed credits, which
 go to the ring's producer. Both ride in the next header of any kind that
 leaves for that node, one acknowledgement and one credit return per
-header, with the whole owed count of one ring. An acknowledgement that has
+header, with the whole owed count of one ring. When headers wait on both
+VCs, the offer is made to the header that the VC alternation favours, so a
+header that leaves on the other VC carries neither, and what it would have
+carried waits for the next. An acknowledgement that has
 waited ``NOTIFY_DELAY`` cycles, or credits that a ring has owed for
 ``NOTIFY_DELAY`` cycles, leave in a one-flit NOTIFY packet on VC1 to that
 node. The engine holds up to eight owed acknowledgements. While all eight
