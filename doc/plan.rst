@@ -600,3 +600,49 @@ plan fixes are these.
      - 1.6% of the supply
    * - utilization of a partition at the start
      - 53% (cells and macros over the core area)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``acfa11e``. The engine of that commit was
+routed to GDS with +2.0 ps of setup slack at SS and +5.1 ps of hold
+slack at FF, and the quad reached global route at +0.2 ps, so no run
+calls for a further RTL change. From here on an RTL change needs a reason
+from a report, a review or a failing test.
+
+The outlines at freeze follow from the engine's floorplan at 53%
+utilization (52.6% at the floorplan) and from the spine's minimum width
+for the mesh pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die (um2)
+     - core (um)
+     - core (um2)
+   * - ``mte_engine``
+     - 160.704 x 139.272
+     - 22,382
+     - 159.84 x 138.24
+     - 22,096
+   * - ``mte_quad``
+     - 376.704 x 284.04
+     - 107,000
+     - 375.84 x 283.23
+     - 106,449
+
+.. list-table::
+   :header-rows: 1
+
+   * - region of the quad
+     - size (um)
+   * - core port strip, west and east
+     - 6.048 wide, full height
+   * - spine column
+     - 43.20 wide, full height
+   * - channel between the north and south engines
+     - 4.344 high, the width of each engine column
+   * - margins below the south engines and above the north engines
+     - 0.576 each

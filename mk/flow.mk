@@ -58,7 +58,9 @@ mte_quad_VIEWS := $(FLOW_ENGINE_VIEWS)/mte_engine.lef $(foreach corner,ss tt ff,
 mte_quad_CLOCK_TREE := flow/clock_quad.tcl
 mte_quad_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
-mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+# The spine column carries the engines' links and the switch's wiring upright, and with the engine's share held
+# back on M3, M5 and M7 it overflowed by 28 at its centre, so the quad holds back less there.
+mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.25 M5 0.1 M6 0.2 M7 0.1
 mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any

@@ -110,7 +110,40 @@ come from placement. Records of the deciding runs are beside this file.
      - not routed
      - 6,962
 
+   * - routed, ECO and sign-off
+     - ``acfa11e``
+     - engine
+     - GDS
+     - +2.0
+     - 0
+     - +13.9 / +5.1
+     - 0
+     - 0
+     - 7,149
+   * - clock tree
+     - ``4b4dac9``
+     - quad
+     - clock tree and repair
+     - +0.2
+     - 0
+     - +18.6 / -8.0
+     - not routed
+     - not routed
+     - 6,346
+   * - global route
+     - ``4b4dac9``
+     - quad
+     - global route
+     - +0.2
+     - 0
+     - +14.6 / -4.0
+     - 28
+     - not routed
+     - 6,367
+
 The records are Trial synthesis of the engine, Engine placement at
-889 ps and Quad placement at 889 ps. The pictures are of the repaired
-engine of commit ``3e88c73`` (``mte_engine_place.png``) and of the
-repaired quad of commit ``c78d74f`` (``mte_quad_place.png``).
+889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps
+and Quad clock tree and global route. The pictures of the last two are
+``mte_engine_final.png`` and ``mte_quad_grt.png``; the earlier ones are of
+the repaired engine of commit ``3e88c73`` (``mte_engine_place.png``) and
+of the repaired quad of commit ``c78d74f`` (``mte_quad_place.png``).

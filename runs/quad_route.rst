@@ -1,0 +1,87 @@
+Quad clock tree and global route
+================================
+
+The quad of commit ``4b4dac9`` was taken from synthesis through global
+route on the views of the routed engine of commit ``acfa11e`` (``make
+mte_quad-route``, 8 threads). Timing is at SS for setup and at SS and FF
+for hold, with 5% OCV, the specification's uncertainties and propagated
+clocks from the clock tree on.
+
+Changes ahead of the run
+------------------------
+
+A trial tree on an earlier placement gave the spine's flops 139 ps of
+spread. The cause was a few clock gates of the spine's input buffers
+whose flops the placer had spread into the channels between the engines.
+The tree builder's points for such a gate's net fell on the engines, so
+spine flops hung on a channel leaf over 100 away with a 250 ps slew.
+Commit ``4b4dac9`` gives each region's flops a copy of their gate before
+the tree is built, and keeps the placer's logic out of the channels with
+soft blockages. In the trial this took the spine's spread to 45 ps.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS SS / FF (ps)
+     - standard cells
+     - minutes
+   * - placement
+     - -101.4
+     - -37,847
+     - +16.0 / -19.7
+     - 27,473
+     - 5
+   * - repair
+     - +1.0
+     - 0
+     - +27.9 / +10.1
+     - 28,556
+     - 4
+   * - clock tree
+     - +0.2
+     - 0
+     - +18.6 / -8.0
+     - 37,045
+     - 10
+   * - global route
+     - +0.2
+     - 0
+     - +14.6 / -4.0
+     - 37,238
+     - 66
+
+At the clock tree, 10 gates were copied for flops in another region, the
+engine's view gave 262.2 ps from its clock pin to its registers, and
+three delay buffers on the spine's branch brought the engines' registers
+to within 6.9 ps of the spine's flops. After global route the spine's
+flops arrive at 443.8 to 490.9 ps and the engine clock pins at 203.9 to
+213.1 ps, at SS without the derate. With the view's 215 to 309 ps inside
+the engine, that puts the quad's sinks at about 419 to 522 ps, so the
+skew across the quad is about 100 ps. This is an estimate from the
+reports and the view; the flat check needs the routed quad.
+
+Hold repair at the clock tree found 6,582 endpoints at FF, worst -59.2
+ps at a flit register of the mesh input buffer, and inserted 6,638 delay
+cells. It left -8.0 ps at the three engines' ``core_rsp_ready`` pins.
+
+Congestion
+----------
+
+Global route ended with an overflow of 28 (M3 12, M5 11, M7 4, M6 1)
+after 50 congestion iterations, all of it upright demand in the spine
+column at the quad's centre (x 160 to 220, y 140 to 170), where the four
+engines' links meet the switch. The route stage refused to start
+detailed routing. The spine has its minimum width there, and the
+engines' abstracts leave M7 as the only layer over them, so the quad's
+share held back from global routing on M3, M5 and M7 was lowered from
+0.3, 0.2 and 0.2 to 0.15, 0.1 and 0.1, and global route was started
+again from the clock tree's database.
+
+The picture ``mte_quad_grt.png`` is the placed quad of this run, with the
+spine column full and the channels holding buffers only.

@@ -11,7 +11,7 @@ macros in all, so the quad holds 44. The top level (`mte_quad`) holds the
 spine, the register port on its own 200 MHz clock, and the clock, reset
 and scan distribution.
 
-![quad placed](runs/mte_quad_place.png)
+![engine routed](runs/mte_engine_final.png)
 
 The specification is in `doc/`: the Abadan-MTE plan, the Abadan-MTE
 interface manual with every port and register, the Abadan-MTE floorplan
@@ -20,10 +20,13 @@ records of the deciding runs are in `runs/`.
 
 ## Status
 
-Figures below come from commit `c12f496` for both levels, as the run
-records in `runs/` say; the picture is of the quad of commit `c78d74f`. The RTL
-is not frozen yet, and nothing is signed off: no full `signoff run` has
-been made at either level, because neither level is routed.
+The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
+outline of both levels. Nothing is signed off yet. The engine figures
+below come from its run on commit `acfa11e`, routed to GDS, and from the
+whole `signoff run` on it at commit `76bec01`, which changed only the
+bench and the sign-off settings. The quad figures come from its run on
+commit `4b4dac9` through global route. The picture is the engine's filled
+layout.
 
 Closed:
 
@@ -35,48 +38,64 @@ Closed:
   and synchronizer wrappers, the spine and the register port, with
   `TXN_COUNT` set to 16 from trial synthesis.
 - The self-checking testbench with its reference model: twelve runs pass,
-  the workload gives 1000 delivery flits per 1000 cycles each way,
-  mutants catch 30 of 30 and 19 of 20 in control logic (survivor 90, an
-  owed-acknowledgement age compare that matters only with all eight
-  entries in use, stays open), and coverage is 99.6% of lines and 98.9%
-  of branches.
-- Both levels placed on their designed floorplans and repaired at SS and
-  FF within the placed-timing target, with scan flops, clock gates, OCV
-  and uncertainty in. The own checks of scan shift, four-state reset,
-  spine latency and placement figures pass.
+  the workload gives 1000 delivery flits per 1000 cycles each way, and
+  coverage is 99.5% of lines and 98.8% of branches. Mutants: engine 29 of
+  30 and 20 of 20, quad 30 of 30 and 19 of 20. The engine's survivor 16
+  inverts a descriptor bit that the plan ignores and that cannot be read
+  back; the quad's survivor 90 is an owed-acknowledgement age compare that
+  looks equivalent and stays open.
+- The engine from RTL to GDS and its hand-off views (abstract LEF, Liberty
+  at SS, TT and FF each from a run of its own, netlist, SPEF, SDC): detailed
+  route with 0 violations, +2.0 ps setup at SS and +5.1 ps hold at FF after
+  the scripted ECO stage. Its whole sign-off run passes 25 checks,
+  among them slack, electrical, routing, DRC, LVS, equivalence, gate-level
+  simulation, crossings, power and mutants.
+- The own checks on the engine: scan shift through its 11 chains, SLVT
+  share and utilization; four-state reset and spine latency on the RTL.
 
 Open:
 
-- Clock tree, routing, extraction, GDS and the hand-off views of both
-  levels. The engine reaches its clock tree at -35.4 ps (see Runs).
-- The quad is placed on views of the placed engine, which carry no clock
-  tree, so its engine paths are estimates.
-- The full sign-off runs, flat timing across both levels and clock
-  insertion and skew across the quad (`signoff/pending`).
-- The channel between the north and south engines holds 773 of the quad's
-  cells, where the floorplan manual plans only buffers.
-- `make signoff` and RTL freeze.
+- Engine static drop: 1.30% against 0.4%, at a clock buffer between the
+  descriptor ring macros (`signoff/pending`, `mte_engine:ir`). The grid
+  needs more straps in the macro channels.
+- Engine clock slew: 104.7 ps at TT against 60 ps on the leaves that
+  also drive the SRAM clock pins (`mte_engine:clocks`). The engine's
+  clock sinks spread from 303 to 387 ps against the plan's 300 ps mean,
+  320 ps latest and 40 ps skew. A changed tree that meets them at the
+  clock tree stage was tried but is not in the flow yet.
+- The quad: clock tree at +0.2 ps setup and -8.0 ps hold at FF, after
+  6,638 hold buffers; global route with an overflow of 28 at the spine's
+  centre, so detailed routing did not start. A second global route with
+  less held back on the upright layers was started. No routing, GDS or
+  sign-off run of the quad exists, and `make signoff` has not run end to
+  end.
+- Clock insertion and skew across the quad and flat timing across both
+  levels (`make check-clock`, `make check-flat`) need the routed quad.
+- The engine's ECO stage repairs setup with new buffers timed on wire
+  load models (EST-0027). On this run it gained 12 ps, but a trial on a
+  changed clock tree lost 64 ps in the same step.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine placed +0.2 ps WNS, quad placed +8.0 ps WNS (setup at SS, 5% OCV, 25 ps uncertainty, ideal clocks) | `c12f496` |
-| hold at SS and FF | 8 ps uncertainty | engine +25.2 / +10.1 ps, quad +28.7 / +10.1 ps after placement repair | `c12f496` |
-| register clock | 5 ns, asynchronous | constrained, not timed after routing | |
-| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `c12f496` |
-| engine to engine through the spine | at most 4 cycles | 3 cycles, all 16 pairs | `make check-latency`, `cb68ab0` |
-| engine cells | 26,000 estimated | 33,066 synthesized at `TXN_COUNT` 16 (`9c9d594`), 41,633 placed (`c12f496`) | Trial synthesis of the engine |
-| spine cells | 14,000 estimated | 21,818 synthesized, 27,786 placed | Quad placement at 889 ps, `c12f496` |
+| main clock | 889 ps | engine +2.0 ps setup at SS after routing (5% OCV, 25 ps uncertainty, extracted); quad +0.2 ps at global route | engine `acfa11e`, quad `4b4dac9` |
+| hold at SS and FF | 8 ps uncertainty | engine +13.9 / +5.1 ps after routing; quad +14.6 / -4.0 ps at global route | engine `acfa11e`, quad `4b4dac9` |
+| register clock | 5 ns, asynchronous | quad tree 72.5 to 74.7 ps; not timed after routing | quad `4b4dac9` |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `76bec01` |
+| engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
+| engine cells | 26,000 estimated | 33,543 synthesized, 49,535 routed | engine `acfa11e` |
+| spine cells | 14,000 estimated | 21,818 synthesized, 37,238 at global route (6,638 of them hold buffers) | quad `4b4dac9` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 58.5% after scan and repair | engine `c12f496` |
-| plain channels | under 10 um | 4.344 um | quad `c78d74f` |
-| SLVT share | at most 28% | engine 1.3%, quad 0% | `c12f496` |
-| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes on the engine (`cb68ab0`, 697 to 698 flops) | `make check-scan` |
-| clock insertion | at most 595 ps, skew 100 ps | not measured (no routed clock tree yet) | |
-| static IR drop | 2% per rail (0.4% engine, 1.6% quad) | not measured | |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `c12f496` |
-| coverage | 90% lines and branches | 99.6%, 98.9% | `c12f496` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 62.5% after routing | engine `acfa11e` |
+| plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
+| SLVT share | at most 28% | engine 4.8%, quad 5.1% | engine `acfa11e`, quad `4b4dac9` |
+| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, shift simulation passes; quad chains not yet shifted on this build | `make check-scan-mte_engine`, `acfa11e` |
+| clock insertion | at most 595 ps, skew 100 ps | engine sinks 303 to 387 ps inside the engine; quad spine flops 444 to 491 ps, engine pins 204 to 213 ps at global route; flat figures not measured | engine `acfa11e`, quad `4b4dac9` |
+| static IR drop | 0.4% engine, 1.6% quad | engine 1.30%; quad not measured | engine sign-off, `76bec01` |
+| power | | engine 55.1 mW in the workload at TT | engine sign-off, `76bec01` |
+| mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
+| coverage | 90% lines and branches | 99.5%, 98.8% | `76bec01` |
 
 ## Building
 
@@ -89,12 +108,15 @@ installs the Debian package `rumur` when it is missing.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff run --only lock,design,bench,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make mte_engine-repair`, `make mte_quad-repair` | a level through placement and repair; any stage alone as `LEVEL-STAGE`, or again from the previous database as `redo-LEVEL-STAGE` |
 | `make mte_engine-abstract` | the engine's LEF and Liberty views for the quad |
-| `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing |
+| `make signoff` | both levels to GDS and their views, `signoff run` on the engine and then the quad, then `make checks`; it fails if any of them fails |
+| `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing, and the quad's sign-off feed points against its bumps |
 | `make check-cases` | each own check run on its bad input in `tests/cases`, which it must fail |
 | `make model` | the two Murphi models of the protocol (outside CI, about nine minutes) |
 
 Build results go to `build/`, which may be a link to a kept folder. A
-stage is redone when the content of one of its sources changes.
+stage is redone when the content of one of its sources changes. Every
+flow run takes eight threads (`FLOW_THREADS`), since placement and
+routing repeat exactly only at a fixed thread count.
