@@ -53,7 +53,9 @@ if {$setup < 0 || $hold < 0 || $electrical ne ""} {
   # repair
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  # Setup is repaired by sizing and threshold voltage alone. New buffers would be timed without parasitics
+  # (EST-0027), and rebuffering a routed net stopped on its global route (RSZ-0074).
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5
 
   # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.

@@ -36,9 +36,29 @@ proc clock_source {iterm} {
   return ""
 }
 
+# The nearest clock gate behind a clock pin, through buffers, or none for an ungated flop.
+proc clock_gate {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} { return [$inst getName] }
+    if {![string match BUF* $cell]} { return "" }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
 # flip-flops by clock domain
 # Every flop must be a DFFHQN, which has an SDFH twin, or a DFFASRHQN, which gets a scan mux in front of D.
 set flops [dict create]
+set gates [dict create]
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
@@ -49,6 +69,8 @@ foreach inst [$block getInsts] {
   set domain [clock_source [$inst findITerm CLK]]
   if {$domain eq ""} { error "scan: the clock of [$inst getName] comes from no input port" }
   dict lappend flops $domain [$inst getName]
+  set gate [clock_gate [$inst findITerm CLK]]
+  dict set gates [$inst getName] [expr {$gate eq "" ? [$inst getName] : $gate}]
 }
 
 # synchronizer first stages
@@ -195,6 +217,19 @@ while {[llength $loads] > 16} {
 puts "scan: $buffers buffers in $level levels on scan_en"
 
 # chains
+proc band_order {located band} {
+  set path {}
+  foreach entry $located {
+    lassign $entry name x y
+    set row [expr {-$y / $band}]
+    lappend path [list $name $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  # lsort is stable, so the second sort keeps the order within a band
+  set path [lsort -integer -index 2 $path]
+  set path [lsort -integer -index 1 $path]
+  return [lmap entry $path {lindex $entry 0}]
+}
+
 # FLOW_SCAN_CHAINS lists each domain with its first and last chain index, for example "clk 0 7".
 set report [open $results/scan_chains.rpt w]
 set order [open $results/scan_chains.txt w]
@@ -209,26 +244,34 @@ foreach {domain first last} $::env(FLOW_SCAN_CHAINS) {
     lappend located [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Chain k takes the k-th strip from the west, and runs through it in bands of 4 um from north to south,
-  # alternately eastwards and westwards.
+  # Chain k takes the k-th strip from the west. It runs through the strip's clock gate groups in bands of 4 um
+  # from north to south, alternately eastwards and westwards, and through each group's flops in the same way.
+  # A shift path from one gated branch to another sees their skew and needs hold buffers, so the flops behind
+  # one gate follow one another. An ungated flop is a group of its own.
   set located [lsort -integer -index 1 $located]
   set total [llength $located]
   set band [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   for {set k 0} {$k < $chains} {incr k} {
     set from [expr {$k * $total / $chains}]
     set to [expr {($k + 1) * $total / $chains - 1}]
-    set strip {}
+    set groups [dict create]
     foreach entry [lrange $located $from $to] {
-      lassign $entry name x y
-      set row [expr {-$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend strip [list $name $row $key]
+      dict lappend groups [dict get $gates [lindex $entry 0]] $entry
     }
-    # lsort is stable, so the second sort keeps the order within a band
-    set strip [lsort -integer -index 2 $strip]
-    set strip [lsort -integer -index 1 $strip]
+    set centres {}
+    dict for {gate members} $groups {
+      set x 0
+      set y 0
+      foreach entry $members {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+      }
+      lappend centres [list $gate [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
     set names {}
-    foreach entry $strip { lappend names [lindex $entry 0] }
+    foreach gate [band_order $centres $band] {
+      lappend names {*}[band_order [dict get $groups $gate] $band]
+    }
 
     # never end on a first stage
     set end [expr {[llength $names] - 1}]

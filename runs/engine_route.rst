@@ -114,10 +114,14 @@ which stand in ``signoff/pending``.
    * - coverage
      - 99.5% of lines, 98.8% of branches
 
-The drop peaks at ``clkbuf_leaf_38_clk_regs`` (33.2, 82.9), in the band
-between the descriptor ring macros, with the engine fed over its 32 M6
-pins of each net. The grid there needs more straps before the engine is
-built again.
+The drop peaks at ``clkbuf_leaf_38_clk_regs`` (33.2, 82.9), beside the
+supply pin of the high descriptor ring register file
+(``u_desc_ring.u_ring_high.u_macro``), with the engine fed over its 32 M6
+pins of each net. The macro's M4 rails meet the M5 straps at only a few
+points there, so its current gathers on them. Elsewhere the worst drop in
+any 10 um square is 3.4 mV (0.49%), near the west edge at y 120, so the
+core grid needs more straps as well as the macro grid, before the engine
+is built again.
 
 The clock slew misses are the 22 flop clock pins on the four leaves that
 also drive the SRAM clock pins, which load 25 fF each. The same cause

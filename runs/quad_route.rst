@@ -69,19 +69,60 @@ reports and the view; the flat check needs the routed quad.
 Hold repair at the clock tree found 6,582 endpoints at FF, worst -59.2
 ps at a flit register of the mesh input buffer, and inserted 6,638 delay
 cells. It left -8.0 ps at the three engines' ``core_rsp_ready`` pins.
+Global route added more, 7,225 in all. Traced to their loads, nearly all
+of them stand in front of the scan inputs of the spine buffers' flit
+registers: 3,730 at the engine input buffers' entries, 1,931 at the mesh
+input buffer's entries and about 900 at their write registers and route
+fields. Those registers sit behind one clock gate per entry, and the
+chains, stitched by location, run from one gate's flops to the next, so
+each shift path from Q to SI sees the skew between two gated branches.
+Stitching each chain gate by gate is the change to try next.
 
 Congestion
 ----------
 
-Global route ended with an overflow of 28 (M3 12, M5 11, M7 4, M6 1)
-after 50 congestion iterations, all of it upright demand in the spine
-column at the quad's centre (x 160 to 220, y 140 to 170), where the four
-engines' links meet the switch. The route stage refused to start
-detailed routing. The spine has its minimum width there, and the
-engines' abstracts leave M7 as the only layer over them, so the quad's
-share held back from global routing on M3, M5 and M7 was lowered from
-0.3, 0.2 and 0.2 to 0.15, 0.1 and 0.1, and global route was started
-again from the clock tree's database.
+The first global route ended with an overflow of 28 (M3 12, M5 11, M7 4,
+M6 1) after 50 congestion iterations, all of it upright demand in the
+spine column at the quad's centre (x 160 to 220, y 140 to 170), where the
+four engines' links meet the switch. The route stage refused to start
+detailed routing. The spine has its minimum width there, and the engines'
+abstracts leave M7 as the only layer over them, so the quad's share held
+back from global routing on M3, M5 and M7 was lowered from 0.3, 0.2 and
+0.2 to 0.15, 0.1 and 0.1 (commit ``eacb2af``), and global route was run
+again from the clock tree's database (``make redo-mte_quad-grt``).
 
-The picture ``mte_quad_grt.png`` is the placed quad of this run, with the
-spine column full and the channels holding buffers only.
+Second global route and detailed route
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS SS / FF (ps)
+     - overflow or violations
+     - minutes
+   * - global route, second run
+     - +5.6
+     - 0
+     - +18.6 / -5.0
+     - 0
+     - 10
+   * - detailed route, extracted
+     - -61.8
+     - -3,531
+     - +13.9 / -3.6
+     - 0
+     - 42
+
+Detailed routing went from 18,236 violations in its first pass to 0, with
+0 antenna faults. Setup lost 67 ps against the global route's estimate.
+The worst path runs from ``mesh_up`` through the mesh input's flow
+control into a flit register of an engine link, and 181 ps of it is one
+BUFx2 (``place5828``) after a BUFx10 that drives 50 loads. After routing
+the spine's flops arrive at 445.4 to 483.5 ps and the engine clock pins
+at 204.0 to 211.9 ps.
+
+The picture ``mte_quad_grt.png`` is the placed quad of the first run, with
+the spine column full and the channels holding buffers only.

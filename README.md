@@ -55,9 +55,10 @@ Closed:
 
 Open:
 
-- Engine static drop: 1.30% against 0.4%, at a clock buffer between the
-  descriptor ring macros (`signoff/pending`, `mte_engine:ir`). The grid
-  needs more straps in the macro channels.
+- Engine static drop: 1.30% against 0.4%, beside the supply pin of a
+  descriptor ring register file, and 0.49% at worst elsewhere
+  (`signoff/pending`, `mte_engine:ir`). The macro grid and the core grid
+  both need more straps.
 - Engine clock slew: 104.7 ps at TT against 60 ps on the leaves that
   also drive the SRAM clock pins (`mte_engine:clocks`). The engine's
   clock sinks spread from 303 to 387 ps against the plan's 300 ps mean,
