@@ -140,6 +140,26 @@ come from placement. Records of the deciding runs are beside this file.
      - 28
      - not routed
      - 6,367
+   * - second global route, less held back on M3, M5, M7
+     - ``4b4dac9``, layers of ``eacb2af``
+     - quad
+     - global route
+     - +5.6
+     - 0
+     - +18.6 / -5.0
+     - 0
+     - not routed
+     - 6,350
+   * - detailed route, extracted
+     - ``4b4dac9``, layers of ``eacb2af``
+     - quad
+     - detailed route (ECO stopped)
+     - -61.8
+     - -3,531
+     - +13.9 / -3.6
+     - 0
+     - 0
+     - 6,350
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps

@@ -124,5 +124,43 @@ BUFx2 (``place5828``) after a BUFx10 that drives 50 loads. After routing
 the spine's flops arrive at 445.4 to 483.5 ps and the engine clock pins
 at 204.0 to 211.9 ps.
 
+ECO stage and flat checks
+-------------------------
+
+The ECO stage of commit ``4b4dac9`` stopped at once on RSZ-0074, when
+setup repair tried to rebuffer a routed net (``place5834/Y``), and wrote
+no database. With the setup repair by sizing and threshold voltage alone
+(commit ``f243526``) it reached +0.04 ps at SS on the extracted
+parasitics with 62 cells resized, left -3.6 ps of hold at
+``u_engine0/core_rsp_ready`` (RSZ-0064) after 9 delay cells, and then
+stopped in detailed routing on DRT-1231, a flit register's D pin without
+an access point, on a net that the repair had not touched. The stage was
+not run again, so the quad has no final database, GDS or sign-off run.
+
+The own flat checks were run by hand on the routed quad before the ECO
+(its netlist written from ``10_route.odb`` and its extracted parasitics)
+with the engine's final netlist and parasitics on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock insertion and skew, SS with derate
+     - insertion 453.0 ps (``u_engine3`` ring register file ``wclk``); skew
+       161.7 ps over 100 ps, earliest at a gated completion slot flop in
+       ``u_engine0``; ``reg_clk`` 55.5 ps and 0.3 ps
+   * - flat timing, func
+     - setup +2.0 ps at SS and +283.6 ps at FF; hold -43.9 ps at SS and
+       -35.7 ps at FF, at scan inputs of the mesh input buffer's write
+       registers
+   * - flat timing, shift
+     - setup +740.7 / +813.4 ps; hold -44.2 / -31.4 ps
+
+The skew comes from the engine's own spread (303 to 387 ps) and the gated
+branches inside it. The flat hold misses lie on shift paths that the
+quad's own analysis, with the engine as a timing view, did not report,
+and were not traced further here.
+
 The picture ``mte_quad_grt.png`` is the placed quad of the first run, with
 the spine column full and the channels holding buffers only.

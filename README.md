@@ -25,8 +25,10 @@ outline of both levels. Nothing is signed off yet. The engine figures
 below come from its run on commit `acfa11e`, routed to GDS, and from the
 whole `signoff run` on it at commit `76bec01`, which changed only the
 bench and the sign-off settings. The quad figures come from its run on
-commit `4b4dac9` through global route. The picture is the engine's filled
-layout.
+commit `4b4dac9` with the layer setting of `eacb2af`, through detailed
+route; its ECO stage did not finish. The flow of `f243526` changes the
+scan stitching and the ECO's setup repair, which no recorded run used
+in full. The picture is the engine's filled layout.
 
 Closed:
 
@@ -50,8 +52,11 @@ Closed:
   the scripted ECO stage. Its whole sign-off run passes 25 checks,
   among them slack, electrical, routing, DRC, LVS, equivalence, gate-level
   simulation, crossings, power and mutants.
-- The own checks on the engine: scan shift through its 11 chains, SLVT
-  share and utilization; four-state reset and spine latency on the RTL.
+- The own checks: scan shift through the engine's 11 chains and through
+  all 57 chains of the quad with the engine copies, SLVT share,
+  utilization and channels at both levels, four-state reset and spine
+  latency on the RTL, and the quad's sign-off feed points against its
+  bumps.
 
 Open:
 
@@ -64,35 +69,41 @@ Open:
   clock sinks spread from 303 to 387 ps against the plan's 300 ps mean,
   320 ps latest and 40 ps skew. A changed tree that meets them at the
   clock tree stage was tried but is not in the flow yet.
-- The quad: clock tree at +0.2 ps setup and -8.0 ps hold at FF, after
-  6,638 hold buffers; global route with an overflow of 28 at the spine's
-  centre, so detailed routing did not start. A second global route with
-  less held back on the upright layers was started. No routing, GDS or
-  sign-off run of the quad exists, and `make signoff` has not run end to
-  end.
-- Clock insertion and skew across the quad and flat timing across both
-  levels (`make check-clock`, `make check-flat`) need the routed quad.
-- The engine's ECO stage repairs setup with new buffers timed on wire
-  load models (EST-0027). On this run it gained 12 ps, but a trial on a
-  changed clock tree lost 64 ps in the same step.
+- The quad: detailed route with 0 violations and 0 antenna faults, at
+  -61.8 ps setup at SS and -3.6 ps hold at FF after extraction. Its ECO
+  stage stopped on RSZ-0074 and, with setup repair by sizing alone
+  (`f243526`), on DRT-1231 in detailed routing, so the quad has no final
+  database, GDS, views or sign-off run, and `make signoff` has not run
+  end to end.
+- Across the quad (own checks, run by hand on the routed quad before its
+  ECO): clock insertion 453.0 ps, within 595 ps, but skew 161.7 ps
+  against 100 ps, mostly the engine's own spread; flat hold -43.9 ps at
+  SS on scan inputs of the mesh input buffer (`signoff/pending`).
+- The quad's hold repair put 6,638 delay cells on shift paths between
+  gated branches. Stitching the chains gate by gate (`f243526`) cut that
+  to 656 in a trial to the clock tree stage, not yet through routing.
+- The engine's ECO stage of `acfa11e` repaired setup with new buffers
+  timed without parasitics (EST-0027). On this run it gained 12 ps, but a
+  trial on a changed clock tree lost 64 ps in the same step; `f243526`
+  repairs setup by sizing alone.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +2.0 ps setup at SS after routing (5% OCV, 25 ps uncertainty, extracted); quad +0.2 ps at global route | engine `acfa11e`, quad `4b4dac9` |
-| hold at SS and FF | 8 ps uncertainty | engine +13.9 / +5.1 ps after routing; quad +14.6 / -4.0 ps at global route | engine `acfa11e`, quad `4b4dac9` |
-| register clock | 5 ns, asynchronous | quad tree 72.5 to 74.7 ps; not timed after routing | quad `4b4dac9` |
+| main clock | 889 ps | engine +2.0 ps setup at SS after routing and ECO (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat +2.0 ps | engine `acfa11e`, quad `4b4dac9` |
+| hold at SS and FF | 8 ps uncertainty | engine +13.9 / +5.1 ps after routing; quad +13.9 / -3.6 ps after detailed route; flat -43.9 / -35.7 ps | engine `acfa11e`, quad `4b4dac9` |
+| register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 55.5 ps, skew 0.3 ps | quad `4b4dac9` |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `76bec01` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
 | engine cells | 26,000 estimated | 33,543 synthesized, 49,535 routed | engine `acfa11e` |
-| spine cells | 14,000 estimated | 21,818 synthesized, 37,238 at global route (6,638 of them hold buffers) | quad `4b4dac9` |
+| spine cells | 14,000 estimated | 21,818 synthesized, 37,087 routed (about 7,200 of them hold buffers, 656 at the clock tree with the stitching of `f243526`) | quad `4b4dac9` |
 | SRAM macros | 44 | 44 (11 per engine) | |
 | partition utilization at the start | 53% | 52.6% at the floorplan, 62.5% after routing | engine `acfa11e` |
 | plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
-| SLVT share | at most 28% | engine 4.8%, quad 5.1% | engine `acfa11e`, quad `4b4dac9` |
-| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, shift simulation passes; quad chains not yet shifted on this build | `make check-scan-mte_engine`, `acfa11e` |
-| clock insertion | at most 595 ps, skew 100 ps | engine sinks 303 to 387 ps inside the engine; quad spine flops 444 to 491 ps, engine pins 204 to 213 ps at global route; flat figures not measured | engine `acfa11e`, quad `4b4dac9` |
+| SLVT share | at most 28% | engine 4.8%, quad 4.9% | engine `acfa11e`, quad `4b4dac9` |
+| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, engine `acfa11e`, quad `4b4dac9` |
+| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 453.0 ps, skew 161.7 ps (engine sinks 303 to 387 ps inside the engine) | `make check-clock` run by hand on the routed quad before its ECO |
 | static IR drop | 0.4% engine, 1.6% quad | engine 1.30%; quad not measured | engine sign-off, `76bec01` |
 | power | | engine 55.1 mW in the workload at TT | engine sign-off, `76bec01` |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
