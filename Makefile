@@ -26,14 +26,37 @@ early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
 	$(SIGNOFF) run signoff/mte_quad.toml --early $(FLOW_BUILD)/mte_quad/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/early/mte_quad
 
 # whole sign-off of both levels
-# The quad is judged even when the engine fails, so that one build shows the misses of both levels. The own
-# checks are started through SIGNOFF_CHECKS, since a recipe line that names $(MAKE) runs even under make -n.
+# Each level's run is redone when the content of what it reads changes: the layout, the views, or any
+# committed source of the design, bench, constraints and settings. A run that ends without its report
+# fails the build, and the verdicts are read after both runs, so that one build shows the misses of both
+# levels. The own checks are started through SIGNOFF_CHECKS, since a recipe line that names $(MAKE) runs
+# even under make -n.
 SIGNOFF_CHECKS = $(MAKE) --no-print-directory checks
+# A change to the pending list alone leaves a run as it is, since the list changes only the verdict.
+SIGNOFF_SOURCES := $(filter-out signoff/pending,$(wildcard rtl/* tb/* models/* constraints/* designs/* signoff/*)) \
+  doc/plan.rst mk/flow.mk
 
-signoff: mte_engine-gds mte_engine-views mte_quad-gds mte_quad-views
+$(SIGNOFF_BUILD)/run/mte_engine/report.json: $(call content,$(SIGNOFF_SOURCES)) $(FLOW_BUILD)/mte_engine/1_synth.v \
+  $(FLOW_BUILD)/mte_engine/6_final.odb $(FLOW_BUILD)/mte_engine/6_final.gds
+	rm -f $@
+	-$(SIGNOFF) run signoff/mte_engine.toml -j $(SIGNOFF_JOBS) --out $(@D)
+	test -f $@
+
+$(SIGNOFF_BUILD)/run/mte_quad/report.json: $(call content,$(SIGNOFF_SOURCES)) $(FLOW_BUILD)/mte_quad/1_synth.v \
+  $(FLOW_BUILD)/mte_quad/6_final.odb $(FLOW_BUILD)/mte_quad/6_final.gds $(mte_quad_VIEWS) \
+  $(SIGNOFF_BUILD)/run/mte_engine/report.json
+	rm -f $@
+	-$(SIGNOFF) run signoff/mte_quad.toml -D engine_run=$(SIGNOFF_BUILD)/run/mte_engine -j $(SIGNOFF_JOBS) --out $(@D)
+	test -f $@
+
+signoff: mte_engine-gds mte_engine-views mte_quad-gds mte_quad-views \
+  $(SIGNOFF_BUILD)/run/mte_engine/report.json $(SIGNOFF_BUILD)/run/mte_quad/report.json
 	@status=0; \
-	$(SIGNOFF) run signoff/mte_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/run/mte_engine || status=1; \
-	$(SIGNOFF) run signoff/mte_quad.toml -D engine_run=$(SIGNOFF_BUILD)/run/mte_engine -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_BUILD)/run/mte_quad || status=1; \
+	for level in mte_engine mte_quad; do \
+	  verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	    $(SIGNOFF_BUILD)/run/$$level/report.json) || verdict=unreadable; \
+	  echo "signoff $$level: $$verdict"; \
+	  case $$verdict in PASS|OPEN) ;; *) status=1 ;; esac; \
+	done; \
 	$(SIGNOFF_CHECKS) || status=1; \
 	exit $$status

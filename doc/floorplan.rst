@@ -175,23 +175,28 @@ engine. That makes 240 + 320 = 560 ps, 6 ps inside the 566 ps. The 100 ps
 across the quad covers the 40 ps inside each engine, the spread between
 the four engine clock pins and the spine's sinks.
 
-Inside the engine the tree starts at the clock pin in the logic region
-and reaches the banks through the band between the rows. The SRAM clock
-pins are taken off the clock net before the tree is built and joined to
-the register tree afterwards, because the tree builder otherwise puts all
-macros on one tree that arrives well before the flops. Clock gates are
+Inside the engine the tree starts at a BUFx16f buffer 2 inside the clock
+pin in the logic region, which drives the tree's roots, and reaches the
+banks through the band between the rows. The SRAM clock pins are taken
+off the clock net before the tree is built, because the tree builder
+otherwise puts all macros on one tree that arrives well before the flops.
+Afterwards each SRAM clock pin gets a BUFx16f of its own beside it, driven
+by the net that drives the leaf nearest to the pin. An SRAM clock pin
+loads 25 fF, as much as 50 flops, and a leaf that also carried one broke
+the 60 ps slew limit at TT and arrived up to 40 ps late. Clock gates are
 the RTL's ``mte_clock_gate`` instances, balanced as part of the register
 tree.
 
 The engine's tree is built of SLVT buffers (BUFx12, with a BUFx16f at
-the root), with clusters of at most 16 sinks within 30. Each SRAM clock
-pin joins the leaf net whose driver stands nearest to it. The tree
-builder balances the branches behind clock gates only coarsely, and their
-flops arrive up to 35 ps before the ungated ones. The flow therefore
-measures each gate's flops against the mean of the ungated flops of their
-clock, and puts delay buffers (BUFx4) in front of every gate whose flops
-are early by more than half a buffer's delay. The same step serves the
-spine's gates in the quad.
+the root), with clusters of at most 16 sinks within 30. The tree builder
+hangs the clock gates on a tree of their own and balances the branches
+behind them only coarsely, so that a gate's flops arrive up to 30 ps
+before or after the ungated ones. The flow therefore measures each gate's
+flops against the mean of the ungated flops of their clock. A gate whose
+flops are late by 8 ps or more moves up one level of the gate tree, and
+one whose flops are early gets delay cells in front of its clock pin,
+chosen by their delay measured in place (BUFx2 and BUFx4 in LVT and
+SLVT, 18 to 41 ps). The same step serves the spine's gates in the quad.
 
 In the quad the spine's tree is built first, with the engine clock pins
 held back and the ``clk`` pin moved to the quad's centre for the time of
@@ -226,10 +231,15 @@ Power grid
      - 0.54
      - rails along the rows
    * - M5
-     - both
+     - engine
+     - 0.12
+     - 2.16
+     - vertical straps, crossing the SRAMs' M4 supply rails
+   * - M5
+     - quad
      - 0.12
      - 4.32
-     - vertical straps, crossing the SRAMs' M4 supply rails
+     - vertical straps in the spine and the strips
    * - M6
      - both
      - 0.288
@@ -262,6 +272,11 @@ M9 a cut pitch of 0.114, since the grid generator's default via arrays
 break the deck's cut spacing there. The kit gives M8 and M9 no
 resistance, and the flow sets them to the extraction rules' 8.4 and
 8.9 mohm per square for its own drop analysis.
+
+Each M2 rail reaches M5 through one stack of cuts of about 46 ohm at
+every strap it crosses, so the engine's M5 straps stand 2.16 apart, half
+the M6 pitch. At 4.32 a clock buffer at the end of a rail in the channel
+between the descriptor ring macros dropped 9.1 mV behind its stack.
 
 The drops of the two levels add, so the 2% static drop limit is split.
 An engine draws its current from its own M6 straps, which the quad feeds

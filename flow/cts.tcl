@@ -17,7 +17,7 @@ source [file dirname [info script]]/clock_report.tcl
 # timing repair at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 
 # legal placement
 detailed_placement

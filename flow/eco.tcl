@@ -1,10 +1,23 @@
-set input 10_route.odb
+# A round repairs the routed database named by FLOW_ECO_FROM with its extracted parasitics and writes
+# FLOW_ECO_TO, the first from detailed routing and the second from the first.
+set input $::env(FLOW_ECO_FROM).odb
+set output $::env(FLOW_ECO_TO)
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
 foreach corner $corners {
-  read_spef -corner $corner $results/10_route_$corner.spef
+  read_spef -corner $corner $results/$::env(FLOW_ECO_FROM)_$corner.spef
 }
+
+# slew bound from extraction
+# On the quad the global route's estimate gave the spine's select nets, up to 44 loads over 40 um, slews of
+# about 30 ps, and extraction 277 ps, which cost 91 ps of wire on the worst path. Only the ECO rounds hold
+# the quad's slews to a tighter bound, since held from placement on it strung long nets with buffers and left
+# 647 setup misses after the clock tree.
+if {$::env(FLOW_ECO_MAX_SLEW) ne ""} {
+  set_max_transition $::env(FLOW_ECO_MAX_SLEW) [current_design]
+}
+file delete $results/${output}_clean
 
 # what the routed layout misses
 proc setup_slack {} {
@@ -28,7 +41,18 @@ set electrical [electrical_misses]
 puts [format "eco: setup %.1f ps, hold %.1f ps before the repair" $setup $hold]
 if {$electrical ne ""} { puts $electrical }
 
-if {$setup < 0 || $hold < 0 || $electrical ne ""} {
+# nets that the router left with a violation
+set violating {}
+if {[file exists $results/$::env(FLOW_ECO_FROM)_drc.rpt]} {
+  set drc [open $results/$::env(FLOW_ECO_FROM)_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+    if {$name ni $violating} { lappend violating $name }
+  }
+  close $drc
+}
+puts "eco: [llength $violating] nets with router violations"
+
+if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating]} {
   set block [ord::get_db_block]
 
   # net pins and places before the repair
@@ -56,7 +80,7 @@ if {$setup < 0 || $hold < 0 || $electrical ne ""} {
   # Setup is repaired by sizing and threshold voltage alone. New buffers would be timed without parasitics
   # (EST-0027), and rebuffering a routed net stopped on its global route (RSZ-0074).
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 
   # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.
   set mended 0
@@ -88,7 +112,7 @@ if {$setup < 0 || $hold < 0 || $electrical ne ""} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] && $name ni $violating} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -97,16 +121,11 @@ if {$setup < 0 || $hold < 0 || $electrical ne ""} {
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental
 
-  detailed_route -output_drc $results/10_eco_drc.rpt -output_maze $results/10_eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
-  }
-
   estimate_parasitics -global_routing
   puts [format "eco: setup %.1f ps, hold %.1f ps after the repair, estimated" [setup_slack] [hold_slack]]
 } else {
   puts "eco: nothing to repair"
+  close [open $results/${output}_clean w]
 }
 
-write_db $results/10_eco.odb
+write_db $results/${output}_grt.odb

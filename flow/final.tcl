@@ -1,4 +1,4 @@
-set input 10_eco.odb
+set input 10_eco2.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 

@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $results/9_grt_congestion.
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 # The congestion report holds the final route's overflow only, and is absent when there is none.
 file delete $results/9_grt_congestion.rpt
 global_route -start_incremental

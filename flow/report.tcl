@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     set physical_area [expr {$physical_area + $area}]
+  } elseif {[string match FILLER* [$master getName]]} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]

@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 # The checks judge what the flow has built and never start a flow stage, so no flow output is a prerequisite.
 # Each takes the latest database there is, and fails when there is none.
-CHECK_ROUTED_STAGES := 6_final 10_eco 10_route 9_grt 8_cts
+CHECK_ROUTED_STAGES := 6_final 10_eco2 10_eco 10_route 9_grt 8_cts
 CHECK_PLACED_STAGES := $(CHECK_ROUTED_STAGES) 7_repair 6_place
 CHECK_SCAN_STAGES := $(CHECK_PLACED_STAGES) 5_scan
 check_latest = $(or $(firstword $(wildcard $(foreach stage,$(2),$(FLOW_BUILD)/$(1)/$(stage).odb))),$(FLOW_BUILD)/$(1)/$(lastword $(2)).odb)
@@ -20,7 +20,7 @@ check_netlist = CHECK_DATABASE=$(1) CHECK_NETLIST=$(2) $(OPENROAD) -no_init -no_
 .PHONY: checks check-scan check-scan-mte_engine check-scan-mte_quad check-xprop check-latency check-figures \
   check-figures-mte_engine check-figures-mte_quad check-clock check-flat check-flat-func check-flat-shift \
   check-placed-netlists check-clock-placed check-flat-placed check-cases check-scan-case check-xprop-case check-latency-case \
-  check-figures-case check-flat-case check-power-sources check-power-sources-case
+  check-figures-case check-flat-case check-flat-annotation-case check-power-sources check-power-sources-case
 
 checks: check-scan check-xprop check-latency check-figures check-flat check-power-sources
 
@@ -73,14 +73,16 @@ CHECK_FLAT_ENV = CHECK_QUAD_NETLIST=$(FLOW_BUILD)/mte_quad/6_final.v CHECK_ENGIN
   CHECK_QUAD_SPEF_FF=$(FLOW_BUILD)/mte_quad/6_final_ff.spef CHECK_ENGINE_SPEF_FF=$(FLOW_BUILD)/mte_engine/6_final_ff.spef
 
 check-clock:
+	@mkdir -p $(CHECK_BUILD)/flat/clock
 	@scripts/run_check.sh clock $(CHECK_TIMEOUT) $(CHECK_BUILD)/flat/clock.log \
-	  env CHECK_NAME=clock CHECK_CORNERS=ss $(CHECK_FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock.tcl
+	  env CHECK_NAME=clock CHECK_CORNERS=ss CHECK_WORK=$(CHECK_BUILD)/flat/clock $(CHECK_FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock.tcl
 
 check-flat: check-flat-func check-flat-shift
 
 check-flat-func check-flat-shift: check-flat-%:
+	@mkdir -p $(CHECK_BUILD)/flat/$*
 	@scripts/run_check.sh flat-$* $(CHECK_TIMEOUT) $(CHECK_BUILD)/flat/flat_$*.log \
-	  env CHECK_NAME=flat-$* SIGNOFF_MODE=$* $(CHECK_FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_flat.tcl
+	  env CHECK_NAME=flat-$* SIGNOFF_MODE=$* CHECK_WORK=$(CHECK_BUILD)/flat/$* $(CHECK_FLAT_ENV) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_flat.tcl
 
 # trial of the flat scripts on the repaired placement, without a clock tree or parasitics
 CHECK_PLACED_ENV = CHECK_PLACED=1 CHECK_QUAD_NETLIST=$(CHECK_BUILD)/placed/mte_quad.v CHECK_ENGINE_NETLIST=$(CHECK_BUILD)/placed/mte_engine.v
@@ -104,7 +106,8 @@ check-flat-placed: check-placed-netlists
 	done; exit $$status
 
 # bad inputs under tests/cases, each of which its check must fail
-check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case check-power-sources-case
+check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case check-flat-annotation-case \
+  check-power-sources-case
 
 check-power-sources-case:
 	@! scripts/run_check.sh power-sources-case 60 $(CHECK_BUILD)/cases/power_sources.log \
@@ -137,3 +140,12 @@ check-flat-case:
 	  env CHECK_NAME=flat-case CHECK_PLACED=1 CHECK_QUAD_NETLIST=tests/cases/flat_slow/mte_quad.v \
 	  CHECK_ENGINE_NETLIST=tests/cases/flat_slow/mte_engine.v $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
 	  -exit scripts/check_flat.tcl
+
+# parasitics that reach only one net of each level
+check-flat-annotation-case:
+	@mkdir -p $(CHECK_BUILD)/cases/annotation
+	@! scripts/run_check.sh flat-annotation-case 600 $(CHECK_BUILD)/cases/flat_annotation.log \
+	  env CHECK_NAME=flat-annotation-case CHECK_CORNERS=ss CHECK_WORK=$(CHECK_BUILD)/cases/annotation \
+	  CHECK_QUAD_NETLIST=tests/cases/flat_slow/mte_quad.v CHECK_ENGINE_NETLIST=tests/cases/flat_slow/mte_engine.v \
+	  CHECK_QUAD_SPEF_SS=tests/cases/flat_unannotated/mte_quad.spef CHECK_ENGINE_SPEF_SS=tests/cases/flat_unannotated/mte_engine.spef \
+	  $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_flat.tcl

@@ -11,7 +11,7 @@ export FLOW_HOME FLOW_THREADS
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_quad.json"))["files"]))')
 FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
 FLOW_SPEF_CORNERS := ss tt ff
-FLOW_IMAGE_ORDER := 6_final.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
+FLOW_IMAGE_ORDER := 6_final.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
@@ -42,6 +42,9 @@ mte_engine_CLOCK_TREE := flow/clock_engine.tcl
 mte_engine_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 mte_engine_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2
+mte_engine_HOLD_MARGIN := 10
+mte_engine_ECO_HOLD_MARGIN := 5
+mte_engine_ECO_MAX_SLEW :=
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
 mte_quad_PDN := flow/pdn_quad.tcl
@@ -62,6 +65,11 @@ mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 # back on M3, M5 and M7 it overflowed by 28 at its centre, so the quad holds back less there.
 mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.25 M5 0.1 M6 0.2 M7 0.1
 mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
+# Flat timing read the hold of the quad's inputs into the engines up to 14 ps worse than the quad's own
+# analysis, whose port budgets follow the mean arrival of the spine's flops alone, so the quad keeps more.
+mte_quad_HOLD_MARGIN := 15
+mte_quad_ECO_HOLD_MARGIN := 15
+mte_quad_ECO_MAX_SLEW := 150
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
@@ -73,6 +81,7 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
+  FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
@@ -96,15 +105,24 @@ $(FLOW_BUILD)/$(1)/9_grt.odb: $(FLOW_BUILD)/$(1)/8_cts.odb $$(call content,flow/
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/9_grt.log -exit flow/global_route.tcl
 $(FLOW_BUILD)/$(1)/10_route.odb: $(FLOW_BUILD)/$(1)/9_grt.odb $$(call content,flow/route.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route.log -exit flow/route.tcl
-$(FLOW_BUILD)/$(1)/10_eco.odb: $(FLOW_BUILD)/$(1)/10_route_ss.spef $$(call content,flow/eco.tcl)
-	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco.log -exit flow/eco.tcl
-$(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/10_eco.odb $$(call content,flow/final.tcl)
+# two ECO rounds, the second from the first one's extracted parasitics
+$(FLOW_BUILD)/$(1)/10_eco_grt.odb: $(FLOW_BUILD)/$(1)/10_route_ss.spef $$(call content,flow/eco.tcl)
+	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco.log -exit flow/eco.tcl
+$(FLOW_BUILD)/$(1)/10_eco.odb: $(FLOW_BUILD)/$(1)/10_eco_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco OPENROAD=$(OPENROAD) flow/eco_route.sh
+$(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call content,flow/eco.tcl)
+	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
+$(FLOW_BUILD)/$(1)/10_eco2.odb: $(FLOW_BUILD)/$(1)/10_eco2_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
+$(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/10_eco2.odb $$(call content,flow/final.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final.log -exit flow/final.tcl
 
 # extracted parasitics
 # One run writes every corner's file and the stage's timing report from them.
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_route_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_route.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco FLOW_REPORT=10_eco $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef) &: $(FLOW_BUILD)/$(1)/6_final.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
 
@@ -123,7 +141,7 @@ $(1)-repair: $(FLOW_BUILD)/$(1)/7_repair.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/8_cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/9_grt.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/10_route.odb $(FLOW_BUILD)/$(1)/10_route_ss.spef
-$(1)-eco: $(FLOW_BUILD)/$(1)/10_eco.odb
+$(1)-eco: $(FLOW_BUILD)/$(1)/10_eco2.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final_ss.spef
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 redo-$(1)-synth:
@@ -149,7 +167,11 @@ redo-$(1)-route:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route.log -exit flow/route.tcl
 	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route_extract.log -exit flow/extract.tcl
 redo-$(1)-eco:
-	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
+	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco OPENROAD=$(OPENROAD) flow/eco_route.sh
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco FLOW_REPORT=10_eco $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco_extract.log -exit flow/extract.tcl
+	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco2.log -exit flow/eco.tcl
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
 redo-$(1)-gds:
 	$$($(1)_ENV) $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
 	  -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd gds_file=$(FLOW_BUILD)/$(1)/6_final.gds -r flow/gds.py \

@@ -160,10 +160,33 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,350
+   * - second pass, route
+     - ``43b6e8e``
+     - engine
+     - detailed route
+     - -10.1
+     - -62.2
+     - +24.4 / -22.7
+     - 0
+     - 0
+     - 6,870
+   * - second pass, two ECO rounds and sign-off
+     - ``e7a3685``
+     - engine
+     - GDS
+     - +0.1
+     - 0
+     - +24.7 / +5.4
+     - 0
+     - 0
+     - 6,874
 
 The records are Trial synthesis of the engine, Engine placement at
-889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps
-and Quad clock tree and global route. The pictures of the last two are
-``mte_engine_final.png`` and ``mte_quad_grt.png``; the earlier ones are of
-the repaired engine of commit ``3e88c73`` (``mte_engine_place.png``) and
-of the repaired quad of commit ``c78d74f`` (``mte_quad_place.png``).
+889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
+Quad clock tree and global route, Flat checks without the engines'
+parasitics, and Engine second pass: power grid, clock tree and two ECO
+rounds. ``mte_engine_final.png`` is the filled engine of the second pass
+and ``mte_quad_grt.png`` the quad at global route; the earlier pictures
+are of the repaired engine of commit ``3e88c73``
+(``mte_engine_place.png``) and of the repaired quad of commit
+``c78d74f`` (``mte_quad_place.png``).

@@ -1,15 +1,15 @@
 name,figure,value
 mte_engine,bench_cycles,8159
 mte_engine,bench_flits_per_kcycle,1000
-mte_engine,cell_area_um2,7149.19
+mte_engine,cell_area_um2,6873.55
 mte_engine,core_area_um2,22096.3
 mte_engine,die_area_um2,22381.6
 mte_engine,excepted_endpoints,0
 mte_engine,exceptions,3
-mte_engine,hold_slack_ns,0.005055
+mte_engine,hold_slack_ns,0.005406
 mte_engine,period_ns,0.889
-mte_engine,power_mw,55.0787
-mte_engine,setup_slack_ns,0.001961
+mte_engine,power_mw,55.3754
+mte_engine,setup_slack_ns,6.1e-05
 mte_engine,synth_cells,33543
 mte_engine,timed_endpoints,30669
-mte_engine,wire_length_um,398401
+mte_engine,wire_length_um,413588

@@ -50,6 +50,35 @@ foreach copy $copies {
   if {[get_cells -quiet $copy] eq ""} { result 0 "cannot run: no $copy in the quad netlist" }
 }
 
+# parasitics
+# They are read ahead of the constraints, whose port budgets are set from the mean clock arrival, so that
+# this arrival comes from the extracted layout.
+# A second read_spef for one corner replaces the first, so the levels are joined into one file a corner.
+if {!$placed} {
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    set merged $::env(CHECK_WORK)/flat_$corner.spef
+    if {[catch {exec python3 [file dirname [info script]]/merge_spef.py $merged $::env(CHECK_QUAD_SPEF_$tag) \
+      $::env(CHECK_ENGINE_SPEF_$tag) {*}$copies} message]} {
+      result 0 "cannot run: joining the parasitics: $message"
+    }
+    read_spef -corner $corner $merged
+  }
+
+  # Only drivers without a wire, such as tie cells and unloaded outputs, may stay without parasitics. They come
+  # to about 1.2% of the cells of the two levels.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    result 0 "cannot run: no parasitic annotation report"
+  }
+  set limit [expr {[llength [get_cells -hierarchical *]] / 50}]
+  if {$unannotated > $limit} {
+    result 0 "cannot run: $unannotated drivers without parasitics, over $limit"
+  }
+}
+
 # constraints
 if {!$placed} {
   set ::clock_tree_built 1
@@ -69,16 +98,6 @@ set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
-# parasitics
-if {!$placed} {
-  foreach corner $corners {
-    set tag [string toupper $corner]
-    read_spef -corner $corner $::env(CHECK_QUAD_SPEF_$tag)
-    foreach copy $copies {
-      read_spef -corner $corner -path $copy $::env(CHECK_ENGINE_SPEF_$tag)
-    }
-  }
-}
 unsuppress_msg 1111
 unsuppress_msg 1140
 unsuppress_msg 1212

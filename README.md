@@ -22,13 +22,14 @@ records of the deciding runs are in `runs/`.
 
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
 outline of both levels. Nothing is signed off yet. The engine figures
-below come from its run on commit `acfa11e`, routed to GDS, and from the
-whole `signoff run` on it at commit `76bec01`, which changed only the
-bench and the sign-off settings. The quad figures come from its run on
+below come from its second pass, built by the flow of commit `e7a3685`
+to GDS and views and run through the whole `signoff run` at commit
+`daa66af` (`SIGNOFF OPEN`). The quad's figures come from its run on
 commit `4b4dac9` with the layer setting of `eacb2af`, through detailed
-route; its ECO stage did not finish. The flow of `f243526` changes the
-scan stitching and the ECO's setup repair, which no recorded run used
-in full. The picture is the engine's filled layout.
+route, before the engine's second pass, and from its second pass on the
+engine's new views (runs, Quad second pass), which reached detailed route
+and stopped in its first ECO round. Flat figures come from the joined parasitics of
+commit `3478877`. The picture is the engine's filled layout.
 
 Closed:
 
@@ -47,67 +48,63 @@ Closed:
   back; the quad's survivor 90 is an owed-acknowledgement age compare that
   looks equivalent and stays open.
 - The engine from RTL to GDS and its hand-off views (abstract LEF, Liberty
-  at SS, TT and FF each from a run of its own, netlist, SPEF, SDC): detailed
-  route with 0 violations, +2.0 ps setup at SS and +5.1 ps hold at FF after
-  the scripted ECO stage. Its whole sign-off run passes 25 checks,
-  among them slack, electrical, routing, DRC, LVS, equivalence, gate-level
-  simulation, crossings, power and mutants.
+  at SS, TT and FF each from a run of its own, netlist, SPEF, SDC), with
+  two scripted ECO rounds: detailed route with 0 violations, +0.1 ps setup
+  at SS and +5.4 ps hold at FF in sign-off. Its whole sign-off run passes
+  25 checks, among them slack, electrical, routing, DRC, LVS, equivalence,
+  gate-level simulation, crossings, power and mutants, and clock slew
+  (37.1 ps at TT against 60 ps).
 - The own checks: scan shift through the engine's 11 chains and through
   all 57 chains of the quad with the engine copies, SLVT share,
   utilization and channels at both levels, four-state reset and spine
   latency on the RTL, and the quad's sign-off feed points against its
-  bumps.
+  bumps. The flat checks now read both levels' parasitics as one file and
+  fail when they are missing (runs, Flat checks without the engines'
+  parasitics).
 
 Open:
 
-- Engine static drop: 1.30% against 0.4%, beside the supply pin of a
-  descriptor ring register file, and 0.49% at worst elsewhere
-  (`signoff/pending`, `mte_engine:ir`). The macro grid and the core grid
-  both need more straps.
-- Engine clock slew: 104.7 ps at TT against 60 ps on the leaves that
-  also drive the SRAM clock pins (`mte_engine:clocks`). The engine's
-  clock sinks spread from 303 to 387 ps against the plan's 300 ps mean,
-  320 ps latest and 40 ps skew. A changed tree that meets them at the
-  clock tree stage was tried but is not in the flow yet.
-- The quad: detailed route with 0 violations and 0 antenna faults, at
-  -61.8 ps setup at SS and -3.6 ps hold at FF after extraction. Its ECO
-  stage stopped on RSZ-0074 and, with setup repair by sizing alone
-  (`f243526`), on DRT-1231 in detailed routing, so the quad has no final
-  database, GDS, views or sign-off run, and `make signoff` has not run
-  end to end.
-- Across the quad (own checks, run by hand on the routed quad before its
-  ECO): clock insertion 453.0 ps, within 595 ps, but skew 161.7 ps
-  against 100 ps, mostly the engine's own spread; flat hold -43.9 ps at
-  SS on scan inputs of the mesh input buffer (`signoff/pending`).
-- The quad's hold repair put 6,638 delay cells on shift paths between
-  gated branches. Stitching the chains gate by gate (`f243526`) cut that
-  to 656 in a trial to the clock tree stage, not yet through routing.
-- The engine's ECO stage of `acfa11e` repaired setup with new buffers
-  timed without parasitics (EST-0027). On this run it gained 12 ps, but a
-  trial on a changed clock tree lost 64 ps in the same step; `f243526`
-  repairs setup by sizing alone.
+- Engine static drop: 0.50% on VSS against 0.4% (VDD 0.32%), at the clock
+  buffer of a descriptor ring register file in the channel between the
+  ring macros (`signoff/pending`, `mte_engine:ir`).
+- Engine port register skew: 46.7 ps at SS against 44.45 ps on 8 of 728
+  port registers, completion and responder registers on late leaves
+  (`mte_engine:clocks`). The engine's flops spread from 258 to 323 ps at
+  SS after routing, against the plan's 40 ps inside an engine.
+- The quad: its earlier run reached detailed route with 0 violations at
+  -61.8 ps setup, on select nets of the spine whose extracted slew was
+  277 ps where the global route's estimate gave about 30 ps. The ECO
+  rounds now bound the quad's slews at 150 ps and route again past
+  DRT-1231. The quad's final database, GDS, views and sign-off run, and
+  `make signoff` end to end, are still to come.
+- Across the quad, on the second pass's routed quad before its ECO with
+  the engine's second pass: clock insertion 546.1 ps and skew 81.6 ps
+  pass; flat setup -47.6 ps at SS and hold -27.1 ps at FF fail
+  (`signoff/pending`, `check-flat`). The second pass's first ECO round put
+  1,970 buffers on slews over 150 ps, and its incremental global route
+  had not ended when the session's time ran out.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +2.0 ps setup at SS after routing and ECO (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat +2.0 ps | engine `acfa11e`, quad `4b4dac9` |
-| hold at SS and FF | 8 ps uncertainty | engine +13.9 / +5.1 ps after routing; quad +13.9 / -3.6 ps after detailed route; flat -43.9 / -35.7 ps | engine `acfa11e`, quad `4b4dac9` |
-| register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 55.5 ps, skew 0.3 ps | quad `4b4dac9` |
-| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `76bec01` |
+| main clock | 889 ps | engine +0.1 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `e7a3685`, quad `4b4dac9` |
+| hold at SS and FF | 8 ps uncertainty | engine +24.7 / +5.4 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `e7a3685`, quad `4b4dac9` |
+| register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 70.6 ps, skew 2.8 ps | quad `4b4dac9` |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `daa66af` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
-| engine cells | 26,000 estimated | 33,543 synthesized, 49,535 routed | engine `acfa11e` |
+| engine cells | 26,000 estimated | 33,543 synthesized, 46,721 routed | engine `e7a3685` |
 | spine cells | 14,000 estimated | 21,818 synthesized, 37,087 routed (about 7,200 of them hold buffers, 656 at the clock tree with the stitching of `f243526`) | quad `4b4dac9` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 62.5% after routing | engine `acfa11e` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 61.2% after routing | engine `e7a3685` |
 | plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
-| SLVT share | at most 28% | engine 4.8%, quad 4.9% | engine `acfa11e`, quad `4b4dac9` |
+| SLVT share | at most 28% | engine 6.8%, quad 4.9% | engine `e7a3685`, quad `4b4dac9` |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, engine `acfa11e`, quad `4b4dac9` |
-| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 453.0 ps, skew 161.7 ps (engine sinks 303 to 387 ps inside the engine) | `make check-clock` run by hand on the routed quad before its ECO |
-| static IR drop | 0.4% engine, 1.6% quad | engine 1.30%; quad not measured | engine sign-off, `76bec01` |
-| power | | engine 55.1 mW in the workload at TT | engine sign-off, `76bec01` |
+| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 546.1 ps, skew 81.6 ps | check-clock by hand on the routed quad of `fbb7b47` before its ECO, engine of `e7a3685` |
+| static IR drop | 0.4% engine, 1.6% quad | engine 0.32% VDD, 0.50% VSS; quad not measured | engine sign-off, `daa66af` |
+| power | | engine 55.4 mW in the workload at TT | engine sign-off, `daa66af` |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
-| coverage | 90% lines and branches | 99.5%, 98.8% | `76bec01` |
+| coverage | 90% lines and branches | 99.5%, 98.8% | `daa66af` |
 
 ## Building
 
@@ -123,7 +120,7 @@ installs the Debian package `rumur` when it is missing.
 | `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make mte_engine-repair`, `make mte_quad-repair` | a level through placement and repair; any stage alone as `LEVEL-STAGE`, or again from the previous database as `redo-LEVEL-STAGE` |
 | `make mte_engine-abstract` | the engine's LEF and Liberty views for the quad |
-| `make signoff` | both levels to GDS and their views, `signoff run` on the engine and then the quad, then `make checks`; it fails if any of them fails |
+| `make signoff` | both levels to GDS and their views, `signoff run` on the engine and then the quad (each redone only when what it reads has changed), then `make checks`; it fails if a verdict is neither PASS nor OPEN or a check fails |
 | `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing, and the quad's sign-off feed points against its bumps |
 | `make check-cases` | each own check run on its bad input in `tests/cases`, which it must fail |
 | `make model` | the two Murphi models of the protocol (outside CI, about nine minutes) |
