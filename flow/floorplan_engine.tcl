@@ -118,6 +118,22 @@ foreach inst $placed {
   odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
 }
+# The channel between the two ring halves leaves rows about 2 um long between the keep-outs, whose rails reach
+# the M5 straps through one stack of cuts for each supply. The second pass placed an SRAM clock buffer there and
+# dropped 3.5 mV (0.50% on VSS, against 0.4%), so no cell stands in that channel; its wiring passes over it.
+set ring_boxes [lsort -integer -index 0 [lmap name $rings {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+lassign [lindex $ring_boxes 0] -> west_y_min west_x_max west_y_max
+lassign [lindex $ring_boxes 1] east_x_min east_y_min
+# Its ends are widened to whole rows, since a row that it cut across would keep end caps under it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
+set channel_y_min [expr {min($west_y_min, $east_y_min)}]
+set channel_y_min [expr {$row_base + (($channel_y_min - $row_base) / $row_height) * $row_height}]
+set channel_y_max [expr {$row_base + (($west_y_max - $row_base + $row_height - 1) / $row_height) * $row_height}]
+odb::dbBlockage_create $block $west_x_max $channel_y_min $east_x_min $channel_y_max
 
 # pins
 # Every pin is on an M4 track, placed one by one so that all four copies show the same order.

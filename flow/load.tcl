@@ -80,6 +80,24 @@ source $platform/setRC.tcl
 # Clock nets are estimated on M5 in place of the kit's 51 ohm/um average, since the tree is routed there.
 set_wire_rc -clock -layer M5
 if {$design eq "mte_quad"} {
+  # The quad's second pass extracted its long signal nets at 1.26 to 1.83 times the wire capacitance that the
+  # global route estimated from these values (the spine's select nets and the configuration nets into the
+  # engines, which run in bundles), and lost 48 ps of setup and gained slews up to 806 ps from detailed route to
+  # extraction. The quad's signal estimates therefore take 1.3 times the kit's capacitance. The clock's
+  # placement estimate above keeps the kit's M5 value, since its wires have double spacing.
+  set rc_file [open $platform/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {1.3 * $c}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $line -> r c]} {
+      set_wire_rc -signal -resistance $r -capacitance [expr {1.3 * $c}]
+      incr scaled
+    }
+  }
+  close $rc_file
+  if {$scaled != 7} { error "load: expected six layers and the signal wire in setRC.tcl, scaled $scaled" }
   # The kit gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021), so they take the
   # values of the extraction rules.
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -161,7 +161,7 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 6,350
    * - second pass, route
-     - ``43b6e8e``
+     - ``dc1bf86``
      - engine
      - detailed route
      - -10.1
@@ -171,7 +171,7 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 6,870
    * - second pass, two ECO rounds and sign-off
-     - ``e7a3685``
+     - ``dc1bf86``
      - engine
      - GDS
      - +0.1

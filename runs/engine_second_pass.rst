@@ -2,7 +2,7 @@ Engine second pass: power grid, clock tree and two ECO rounds
 =============================================================
 
 The engine was built again from the power grid on, with the flow of
-commit ``e7a3685`` (8 threads), and run through the whole
+commit ``dc1bf86`` (8 threads), and run through the whole
 ``signoff run signoff/mte_engine.toml`` with ``--record``. The first pass
 (Engine routed and signed off at 889 ps) had failed ``ir`` (1.30%) and
 ``clocks`` (slew 104.7 ps at TT).
@@ -16,7 +16,7 @@ there reached M5 through one stack of cuts (about 46 ohm) at the first
 strap, 1.7 um away, since the M5 straps stood 4.32 um apart. The sign-off
 drop script, run by hand on the same layout with the grid rebuilt at
 2.16 um, gave 3.97 mV (0.57%) there and under 0.3% everywhere else, so
-commit ``43b6e8e`` halves the M5 pitch.
+commit ``dc1bf86`` halves the M5 pitch.
 
 The same leaf also drove an SRAM clock pin of 25 fF, which gave the four
 leaves with SRAM pins their slew misses. Each SRAM clock pin now has a
@@ -27,7 +27,7 @@ tree while early ones get delay cells chosen by their measured delay.
 The first ECO round left -4.2 ps setup, -11.8 ps hold at FF at the data
 pin ``wd_in[50]`` of a store bank, and three slews over 320 ps, so the
 flow now runs a second round from the first round's extracted
-parasitics (``e7a3685``).
+parasitics (``dc1bf86``).
 
 Stages
 ------

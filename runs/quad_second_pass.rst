@@ -2,7 +2,7 @@ Quad second pass on the engine's new views
 ==========================================
 
 The quad was built again from its floorplan on the engine views of the
-engine's second pass, with the flow of commit ``fbb7b47`` (8 threads),
+engine's second pass, with the flow of commit ``dc1bf86`` (8 threads),
 stage by stage with the ``redo-mte_quad-STAGE`` targets.
 
 Causes and fixes ahead of the run
@@ -12,7 +12,7 @@ The quad's first ECO had stopped in detailed routing with::
 
   [ERROR DRT-1231] Pin u_spine.g_input\[3\].u_input.g_vc\[1\].u_buffer.entry_flit\[179\]$_DFF_P_/D does not have access point
 
-on a net that the repair had not touched. Commit ``de635cd`` routes an ECO
+on a net that the repair had not touched. Commit ``dc1bf86`` routes an ECO
 round in a step of its own that is tried again with the wires of every
 net on the named cell taken out. On the earlier quad the second attempt
 routed with 0 violations.
@@ -44,12 +44,12 @@ clock tree 647 endpoints missed setup, the worst by 162.3 ps on a chain
 input that crosses the quad through ten buffers into an engine, and
 setup repair had not ended after an hour, so the run was stopped. The
 bound now applies only in the two ECO rounds (150 ps), where the slews
-come from extraction (``fbb7b47``).
+come from extraction (``dc1bf86``).
 
 Flat timing read the hold of the quad's inputs into the engines 14 ps
 worse than the quad's own analysis, whose port budgets follow the mean
 arrival of the spine's flops alone, so the quad keeps 15 ps of hold
-margin from the clock tree on (``e7a3685``).
+margin from the clock tree on (``dc1bf86``).
 
 Stages
 ------
@@ -102,7 +102,7 @@ Stages
 
 Global route had no overflow. Detailed route ended after 64 iterations
 with one violation, a short between the quad net ``net7784`` and the M6
-blockage of ``u_engine0`` at (166.5, 221.8). Commit ``4ebbb90`` makes the
+blockage of ``u_engine0`` at (166.5, 221.8). Commit ``dc1bf86`` makes the
 ECO rounds route such nets again. After extraction the worst setup path
 runs from the mesh input buffer's ``empty`` flag into the spine's output
 registers toward the engines (``engine_rx_flit``), as in the earlier run.

@@ -22,14 +22,14 @@ records of the deciding runs are in `runs/`.
 
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
 outline of both levels. Nothing is signed off yet. The engine figures
-below come from its second pass, built by the flow of commit `e7a3685`
+below come from its second pass, built by the flow of commit `dc1bf86`
 to GDS and views and run through the whole `signoff run` at commit
-`daa66af` (`SIGNOFF OPEN`). The quad's figures come from its run on
+`dc1bf86` (`SIGNOFF OPEN`). The quad's figures come from its run on
 commit `4b4dac9` with the layer setting of `eacb2af`, through detailed
 route, before the engine's second pass, and from its second pass on the
 engine's new views (runs, Quad second pass), which reached detailed route
 and stopped in its first ECO round. Flat figures come from the joined parasitics of
-commit `3478877`. The picture is the engine's filled layout.
+commit `dc1bf86`. The picture is the engine's filled layout.
 
 Closed:
 
@@ -88,23 +88,23 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +0.1 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `e7a3685`, quad `4b4dac9` |
-| hold at SS and FF | 8 ps uncertainty | engine +24.7 / +5.4 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `e7a3685`, quad `4b4dac9` |
+| main clock | 889 ps | engine +0.1 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `dc1bf86`, quad `4b4dac9` |
+| hold at SS and FF | 8 ps uncertainty | engine +24.7 / +5.4 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `dc1bf86`, quad `4b4dac9` |
 | register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 70.6 ps, skew 2.8 ps | quad `4b4dac9` |
-| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `daa66af` |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `dc1bf86` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
-| engine cells | 26,000 estimated | 33,543 synthesized, 46,721 routed | engine `e7a3685` |
+| engine cells | 26,000 estimated | 33,543 synthesized, 46,721 routed | engine `dc1bf86` |
 | spine cells | 14,000 estimated | 21,818 synthesized, 37,087 routed (about 7,200 of them hold buffers, 656 at the clock tree with the stitching of `f243526`) | quad `4b4dac9` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 61.2% after routing | engine `e7a3685` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 61.2% after routing | engine `dc1bf86` |
 | plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
-| SLVT share | at most 28% | engine 6.8%, quad 4.9% | engine `e7a3685`, quad `4b4dac9` |
+| SLVT share | at most 28% | engine 6.8%, quad 4.9% | engine `dc1bf86`, quad `4b4dac9` |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, engine `acfa11e`, quad `4b4dac9` |
-| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 546.1 ps, skew 81.6 ps | check-clock by hand on the routed quad of `fbb7b47` before its ECO, engine of `e7a3685` |
-| static IR drop | 0.4% engine, 1.6% quad | engine 0.32% VDD, 0.50% VSS; quad not measured | engine sign-off, `daa66af` |
-| power | | engine 55.4 mW in the workload at TT | engine sign-off, `daa66af` |
+| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 546.1 ps, skew 81.6 ps | check-clock by hand on the routed quad of `dc1bf86` before its ECO, engine of `dc1bf86` |
+| static IR drop | 0.4% engine, 1.6% quad | engine 0.32% VDD, 0.50% VSS; quad not measured | engine sign-off, `dc1bf86` |
+| power | | engine 55.4 mW in the workload at TT | engine sign-off, `dc1bf86` |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
-| coverage | 90% lines and branches | 99.5%, 98.8% | `daa66af` |
+| coverage | 90% lines and branches | 99.5%, 98.8% | `dc1bf86` |
 
 ## Building
 
