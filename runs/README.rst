@@ -180,12 +180,25 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,874
+   * - third pass, two ECO rounds, sign-off of clocks, ir, slack, electrical
+     - ``2795e1f``
+     - engine
+     - final database and views (no GDS)
+     - -29.8
+     - -294.2
+     - +22.2 / +5.8
+     - 0
+     - 0
+     - 6,895
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
 Quad clock tree and global route, Flat checks without the engines'
-parasitics, and Engine second pass: power grid, clock tree and two ECO
-rounds. ``mte_engine_final.png`` is the filled engine of the second pass
+parasitics, Engine second pass: power grid, clock tree and two ECO
+rounds, Quad second pass on the engine's new views, and Engine third
+pass: ring channel kept free, late clock leaves raised.
+``mte_engine_third_pass.png`` is the engine's final database of the third
+pass, before fill. ``mte_engine_final.png`` is the filled engine of the second pass
 and ``mte_quad_grt.png`` the quad at global route; the earlier pictures
 are of the repaired engine of commit ``3e88c73``
 (``mte_engine_place.png``) and of the repaired quad of commit

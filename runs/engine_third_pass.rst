@@ -2,7 +2,7 @@ Engine third pass: ring channel kept free, late clock leaves raised
 ===================================================================
 
 The engine was built again from synthesis to its views with the flow of
-the commit that adds this record (8 threads, 55 minutes from floorplan to
+commit ``2795e1f`` (8 threads, 55 minutes from floorplan to
 the three timing views), and run through ``signoff run
 signoff/mte_engine.toml --only clocks,ir,slack,electrical``. The other
 checks, fill, GDS and the quad on these views were not run on this pass.

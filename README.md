@@ -21,15 +21,23 @@ records of the deciding runs are in `runs/`.
 ## Status
 
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
-outline of both levels. Nothing is signed off yet. The engine figures
-below come from its second pass, built by the flow of commit `dc1bf86`
-to GDS and views and run through the whole `signoff run` at commit
-`dc1bf86` (`SIGNOFF OPEN`). The quad's figures come from its run on
-commit `4b4dac9` with the layer setting of `eacb2af`, through detailed
-route, before the engine's second pass, and from its second pass on the
-engine's new views (runs, Quad second pass), which reached detailed route
-and stopped in its first ECO round. Flat figures come from the joined parasitics of
-commit `dc1bf86`. The picture is the engine's filled layout.
+outline of both levels. Nothing is signed off yet. The engine's current
+figures come from its third pass, built by the flow of commit `2795e1f`
+to its views and run through `signoff run --only
+clocks,ir,slack,electrical` (runs, Engine third pass); its fill, GDS and
+the other checks were not run on that pass. The engine's second pass,
+built by the flow of commit `dc1bf86` to GDS and views, ran the whole
+`signoff run` (`SIGNOFF OPEN`, 25 checks passed). The quad's figures come
+from its run on commit `4b4dac9` with the layer setting of `eacb2af`,
+through detailed route, and from its second pass on the engine's
+second-pass views (runs, Quad second pass), which reached detailed route
+and stopped in its first ECO round; its third pass on the engine's
+third-pass views, with the flow of `2795e1f`, reached global route
+(clock tree -22.8 ps setup at SS; global route +0.3 ps setup at SS and
++15.0 ps hold at FF); its detailed route, ECO rounds, GDS and sign-off run
+are still to come. Flat figures come from the joined parasitics
+of commit `dc1bf86`. The picture is the engine's filled layout of its
+second pass.
 
 Closed:
 
@@ -49,9 +57,9 @@ Closed:
   looks equivalent and stays open.
 - The engine from RTL to GDS and its hand-off views (abstract LEF, Liberty
   at SS, TT and FF each from a run of its own, netlist, SPEF, SDC), with
-  two scripted ECO rounds: detailed route with 0 violations, +0.1 ps setup
-  at SS and +5.4 ps hold at FF in sign-off. Its whole sign-off run passes
-  25 checks, among them slack, electrical, routing, DRC, LVS, equivalence,
+  two scripted ECO rounds, on its second pass (flow of `dc1bf86`):
+  detailed route with 0 violations, +0.1 ps setup at SS and +5.4 ps hold
+  at FF in sign-off. That pass's whole sign-off run passed 25 checks, among them slack, electrical, routing, DRC, LVS, equivalence,
   gate-level simulation, crossings, power and mutants, and clock slew
   (37.1 ps at TT against 60 ps).
 - The own checks: scan shift through the engine's 11 chains and through
@@ -64,13 +72,18 @@ Closed:
 
 Open:
 
-- Engine static drop: 0.50% on VSS against 0.4% (VDD 0.32%), at the clock
-  buffer of a descriptor ring register file in the channel between the
-  ring macros (`signoff/pending`, `mte_engine:ir`).
-- Engine port register skew: 46.7 ps at SS against 44.45 ps on 8 of 728
-  port registers, completion and responder registers on late leaves
-  (`mte_engine:clocks`). The engine's flops spread from 258 to 323 ps at
+- Engine setup: -29.8 ps at SS on 29 of 13,880 endpoints on the third
+  pass (second pass +0.06 ps), on a path launched from a late clock leaf
+  (`signoff/pending`, `mte_engine:slack`).
+- Engine port register skew: 51.6 ps at SS against 44.45 ps on 61 of 727
+  port registers on the third pass (second pass 46.7 ps on 8). Leaves
+  raised by the placement estimate came late again after routing, the
+  responder's read data registers 50 ps after the mean
+  (`mte_engine:clocks`). The engine's flops spread from 256 to 340 ps at
   SS after routing, against the plan's 40 ps inside an engine.
+- The engine's static drop now passes: 0.31% on VDD and 0.28% on VSS
+  against 0.4% (third pass; second pass 0.50% on VSS), with no cell in
+  the channel between the ring macros.
 - The quad: its earlier run reached detailed route with 0 violations at
   -61.8 ps setup, on select nets of the spine whose extracted slew was
   277 ps where the global route's estimate gave about 30 ps. The ECO
@@ -88,20 +101,20 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +0.1 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `dc1bf86`, quad `4b4dac9` |
-| hold at SS and FF | 8 ps uncertainty | engine +24.7 / +5.4 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `dc1bf86`, quad `4b4dac9` |
+| main clock | 889 ps | engine -29.8 ps setup at SS in sign-off on the third pass (+0.06 ps on the second; 5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `2795e1f` (third pass), `dc1bf86` (second), quad `4b4dac9` |
+| hold at SS and FF | 8 ps uncertainty | engine +22.2 / +5.8 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `2795e1f`, quad `4b4dac9` |
 | register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 70.6 ps, skew 2.8 ps | quad `4b4dac9` |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `dc1bf86` |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
-| engine cells | 26,000 estimated | 33,543 synthesized, 46,721 routed | engine `dc1bf86` |
+| engine cells | 26,000 estimated | 33,543 synthesized, 46,994 routed | engine `2795e1f` |
 | spine cells | 14,000 estimated | 21,818 synthesized, 37,087 routed (about 7,200 of them hold buffers, 656 at the clock tree with the stitching of `f243526`) | quad `4b4dac9` |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 61.2% after routing | engine `dc1bf86` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 61.3% after routing | engine `2795e1f` |
 | plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
-| SLVT share | at most 28% | engine 6.8%, quad 4.9% | engine `dc1bf86`, quad `4b4dac9` |
+| SLVT share | at most 28% | engine 5.2%, quad 4.9% | engine `2795e1f`, quad `4b4dac9` |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, engine `acfa11e`, quad `4b4dac9` |
 | clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 546.1 ps, skew 81.6 ps | check-clock by hand on the routed quad of `dc1bf86` before its ECO, engine of `dc1bf86` |
-| static IR drop | 0.4% engine, 1.6% quad | engine 0.32% VDD, 0.50% VSS; quad not measured | engine sign-off, `dc1bf86` |
+| static IR drop | 0.4% engine, 1.6% quad | engine 0.31% VDD, 0.28% VSS; quad not measured | engine sign-off, `2795e1f` |
 | power | | engine 55.4 mW in the workload at TT | engine sign-off, `dc1bf86` |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
 | coverage | 90% lines and branches | 99.5%, 98.8% | `dc1bf86` |
