@@ -123,64 +123,8 @@ foreach {iterm root} $macro_clocks {
 }
 detailed_placement
 
-# late leaves one level up
-# The completion and responder registers, which start and end port paths, hung on leaves about 40 ps after the
-# mean arrival, against the 5% of the period (44.45 ps) that sign-off allows port registers from it. A leaf whose
-# flops arrive on average more than 15 ps after the mean of the clock's ungated flops is driven from its parent's
-# input net instead, one buffer earlier, for at most two levels.
-set_propagated_clock [all_clocks]
-proc leaf_offsets {leaves} {
-  estimate_parasitics -placement
-  set on_leaf [dict create]
-  foreach leaf $leaves { dict set on_leaf [$leaf getName] {} }
-  set free {}
-  foreach clock [all_clocks] {
-    foreach pin [all_registers -clock_pins -clock [get_name $clock]] {
-      set iterm [sta::sta_to_db_pin $pin]
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {[dict exists $on_leaf [$net getName]]} {
-        dict lappend on_leaf [$net getName] $arrival
-        lappend free $arrival
-      }
-    }
-  }
-  set offsets [dict create]
-  if {![llength $free]} { return $offsets }
-  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  dict for {name arrivals} $on_leaf {
-    if {![llength $arrivals]} continue
-    dict set offsets $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
-  }
-  return $offsets
-}
-set raised_leaves 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set leaves [tree_leaves [$port getNet]]
-  set moved 0
-  dict for {name offset} [leaf_offsets $leaves] {
-    if {$offset <= 15} continue
-    set leaf [$block findNet $name]
-    set leaf_driver [[driver $leaf] getInst]
-    if {![string match BUF* [[$leaf_driver getMaster] getName]]} continue
-    set parent_net [[$leaf_driver findITerm A] getNet]
-    set parent_driver [driver $parent_net]
-    if {$parent_driver eq "" || [$parent_net getBTerms] ne ""} continue
-    set parent [$parent_driver getInst]
-    if {![string match BUF* [[$parent getMaster] getName]]} continue
-    set grandparent_net [[$parent findITerm A] getNet]
-    if {$grandparent_net eq "NULL" || [$grandparent_net getBTerms] ne ""} continue
-    [$leaf_driver findITerm A] disconnect
-    [$leaf_driver findITerm A] connect $grandparent_net
-    puts [format "clock: leaf %s %.1f ps late, moved up to %s" $name $offset [$grandparent_net getName]]
-    incr moved
-  }
-  incr raised_leaves $moved
-  if {!$moved} break
-}
-puts "clock: $raised_leaves late leaves moved up"
-
+# No leaf is moved up a level here. The third pass drove 25 leaves that the placement estimate showed more than
+# 15 ps late from their grandparent nets; after routing the flops spread wider than before (256 to 340 ps against
+# 257 to 310 ps at the clock tree), port register skew rose from 46.7 to 51.6 ps at SS and setup fell from +0.06 to
+# -29.8 ps (runs, Engine third pass), so the raise was taken out again.
 source [file dirname [info script]]/clock_gates.tcl
