@@ -190,15 +190,27 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,895
+   * - fourth pass, third pass without the leaf raise, whole sign-off
+     - ``803d903``
+     - engine
+     - GDS
+     - +2.5
+     - 0
+     - +23.8 / +5.4
+     - 0
+     - 0
+     - 6,843
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
 Quad clock tree and global route, Flat checks without the engines'
 parasitics, Engine second pass: power grid, clock tree and two ECO
 rounds, Quad second pass on the engine's new views, and Engine third
-pass: ring channel kept free, late clock leaves raised.
-``mte_engine_third_pass.png`` is the engine's final database of the third
-pass, before fill. ``mte_engine_final.png`` is the filled engine of the second pass
+pass: ring channel kept free, late clock leaves raised, and Engine
+fourth pass: second-pass clock tree with the ring channel kept free.
+``mte_engine_fourth_pass.png`` is the engine's final database of the
+fourth pass, before fill, and ``mte_engine_third_pass.png`` that of the third
+pass. ``mte_engine_final.png`` is the filled engine of the second pass
 and ``mte_quad_grt.png`` the quad at global route; the earlier pictures
 are of the repaired engine of commit ``3e88c73``
 (``mte_engine_place.png``) and of the repaired quad of commit
