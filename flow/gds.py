@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -36,6 +37,32 @@ if design == "mte_quad":
     engine = pya.LoadLayoutOptions()
     engine.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     layout.read(engine_views + "/6_final.gds", engine)
+
+# engine copies at their DEF corners
+# The DEF reader put each flipped or turned engine copy with its origin on the DEF point, where the DEF point is
+# the lower left corner of the copy as placed: u_engine3 (S) stood at (49.2, -138.7) to (209.9, 0.6) in place of
+# (209.9, 0.6) to (370.7, 139.8). The copies are placed again here from the DEF, each from its orientation and the
+# engine's outline.
+if design == "mte_quad":
+    orientations = {"N": pya.Trans.R0, "W": pya.Trans.R90, "S": pya.Trans.R180, "E": pya.Trans.R270,
+                    "FN": pya.Trans.M90, "FW": pya.Trans.M135, "FS": pya.Trans.M0, "FE": pya.Trans.M45}
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    copies = re.findall(r"-\s+(\S+)\s+mte_engine\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+    engine_cell = layout.cell("mte_engine")
+    outline = engine_cell.dbbox()
+    placed = [inst for inst in top.each_inst() if inst.cell_index == engine_cell.cell_index()]
+    if len(placed) != len(copies) or not copies:
+        print("gds: %d engine copies in the DEF and %d in the layout" % (len(copies), len(placed)))
+        sys.exit(1)
+    for inst in placed:
+        inst.delete()
+    for name, x, y, orientation in copies:
+        turn = pya.DTrans(orientations[orientation], pya.DVector(0, 0))
+        box = outline.transformed(turn)
+        corner = pya.DVector(int(x) / units - box.left, int(y) / units - box.bottom)
+        top.insert(pya.DCellInstArray(engine_cell.cell_index(), pya.DTrans(corner) * turn))
+        print("gds: %s %s at (%s, %s) um" % (name, orientation, int(x) / units, int(y) / units))
 
 # top cell and what it uses
 stream = pya.Layout()

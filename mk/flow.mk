@@ -69,7 +69,11 @@ mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 # analysis, whose port budgets follow the mean arrival of the spine's flops alone, so the quad keeps more.
 mte_quad_HOLD_MARGIN := 15
 mte_quad_ECO_HOLD_MARGIN := 15
-mte_quad_ECO_MAX_SLEW := 150
+# The ECO rounds hold the quad's slews to 300 ps, 20 ps inside the kit's 320 ps. A bound of 150 ps, set from the
+# second pass's select nets, put 1,501 buffers on 830 nets in the third pass's first round, and the detailed route of
+# that round still had 335 violations after 17 iterations and 90 minutes (runs, Quad third pass); the routed quad was
+# at +1.9 ps setup at SS before that round, and 44 pins, the engines' scan and configuration inputs, were over 320 ps.
+mte_quad_ECO_MAX_SLEW := 300
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.

@@ -120,5 +120,19 @@ route its macros came at 287.7 to 305.3 ps (spread 17.5 ps against
 41.9 ps on this pass) and the slew at the leaves of
 ``clknet_5_11_0_clk_regs`` fell from 143 to 110 ps, while the latest flop
 moved only from 329.9 to 327.5 ps: the late leaves sit on level-5 nets
-that span up to 91 um, such as ``clknet_5_5_0_clk_regs``. Its routed
-result is in the table of runs when it ends; it is not in the flow.
+that span up to 91 um, such as ``clknet_5_5_0_clk_regs``. Routed, with its
+two ECO rounds (setup +1.6 ps, hold +5.4 ps at FF in the flow's report),
+``signoff run --only clocks,slack,ir,electrical`` gave:
+
+- clock pin slew within 60 ps at TT (the one miss of this pass gone), and
+  the macros at 282.7 to 297.3 ps (spread 14.7 ps against 37.0 ps);
+- port register skew 47.9 ps at SS and 45.3 ps at TT against 44.45 ps,
+  on ``u_completion.u_queue.write_data[9]`` (2 and 1 of 727 registers),
+  where this pass has 29.4 ps;
+- 61 data pins over the 320 ps slew limit at SS (worst 443 ps), which this
+  pass does not have; their cause was not read;
+- ir passed.
+
+So the trial trades one clock pin's slew for port register skew and data
+slews, and it was not taken into the flow. A fix of the late level-5 nets
+themselves is still to be found.

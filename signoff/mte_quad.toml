@@ -70,6 +70,16 @@ scheme = "qualified"
 from = ["u_regport.access_rdata", "u_regport.access_error"]
 reason = "read data and error are held while the acknowledge is up, and reg_clk loads them behind the synchronized acknowledge"
 
+# constant read data bits
+# Bits 31 to 27 of each engine's configuration read data come from tie cells in the engine's netlist, since no
+# configuration register drives them, so the engine's Liberty has no arc for them and they reach the read data
+# register without a clock.
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.cfg_rsp_rdata"]
+to = ["u_regport.access_rdata"]
+reason = "bits 31 to 27 are tied low inside the engine and never change"
+
 # resets
 # Shift holds both resets released by case analysis, so the entries are for the functional mode alone.
 [[crossing]]
