@@ -200,15 +200,27 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,843
+   * - third pass on the engine's fourth pass, two ECO rounds, whole sign-off
+     - ``3aa5884``
+     - quad
+     - GDS
+     - -38.7
+     - -116.5
+     - +28.9 / +8.9
+     - 0
+     - 0
+     - 5,893
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
 Quad clock tree and global route, Flat checks without the engines'
 parasitics, Engine second pass: power grid, clock tree and two ECO
-rounds, Quad second pass on the engine's new views, and Engine third
-pass: ring channel kept free, late clock leaves raised, and Engine
-fourth pass: second-pass clock tree with the ring channel kept free.
-``mte_engine_fourth_pass.png`` is the engine's final database of the
+rounds, Quad second pass on the engine's new views, Engine third
+pass: ring channel kept free, late clock leaves raised, Engine
+fourth pass: second-pass clock tree with the ring channel kept free, and
+Quad third pass: detailed route, two ECO rounds, GDS and sign-off.
+``mte_quad_third_pass.png`` is the quad's final database of its third
+pass, ``mte_engine_fourth_pass.png`` the engine's final database of the
 fourth pass, before fill, and ``mte_engine_third_pass.png`` that of the third
 pass. ``mte_engine_final.png`` is the filled engine of the second pass
 and ``mte_quad_grt.png`` the quad at global route; the earlier pictures

@@ -4,8 +4,9 @@ Quad third pass: detailed route, two ECO rounds, GDS and sign-off
 The quad was built from synthesis to its GDS and views on the views of
 the engine's fourth pass (runs, Engine fourth pass), with the flow of
 commit ``803d903`` and, from its first ECO round on, the ECO slew bound of
-the commit that follows this record (8 threads). Its whole ``signoff run``
-then ran through ``make signoff``.
+commit ``3aa5884`` (8 threads). Its whole ``signoff run`` ran first
+through ``make signoff`` and, after the GDS fix of ``3aa5884``, again by
+hand with ``--record``.
 
 Stages
 ------
@@ -98,3 +99,54 @@ every engine copy again from the DEF's orientation and the engine's
 outline, and the four copies stand at (6.048, 144.192) N, (209.952,
 144.192) FN, (6.048, 0.576) FS and (209.952, 0.576) S, as in the
 database.
+
+Sign-off
+--------
+
+The first run, through ``make signoff`` on the first GDS, ended ``SIGNOFF
+FAIL``: the pending rows written before the quad had a final database
+failed wherever the check passed, ``lvs`` and ``drc`` failed on the
+misplaced engine copies (954,794 markers of front-end rules in the spine
+column, where the flipped ``u_engine1`` overlapped it), and ``crossings``
+listed bits 31 to 27 of the engines' configuration read data, which are
+tied low inside the engine and have no arc in its Liberty, as asynchronous
+inputs to the register port's read data. Commit ``3aa5884`` fixes the GDS,
+lists those bits as a static crossing and keeps only the rows of the
+checks that fail. The second run (``signoff run signoff/mte_quad.toml
+--record``, 12 jobs, 19 minutes)::
+
+  SIGNOFF OPEN mte_quad (not signed off): 25 passed; open: ir, slack, electrical, levels
+  PASS  drc          3 of 3 items passed (0 violations)
+  PASS  lvs          7 of 7 items passed
+  PASS  clocks       16 of 16 items passed (port skew 14.8 ps, clock slew 50.5 ps)
+  OPEN  slack        setup/func/SS -0.038658 ns, cfg_req_wdata[16] to u_engine0/cfg_req_wdata[16];
+                     4 of 17256 endpoints miss; hold +28.9 ps SS, +22.8 ps TT, +8.9 ps FF
+  OPEN  electrical   slew 53 pins over 320 ps at SS (worst wire13885/A 478 ps), 1 at TT (323.5 ps);
+                     capacitance 24.5 fF against 23.0 fF on wire14179/Y
+  OPEN  ir           drop/VDD 4.8037 % (at most 1.6), 33.6 mV inside u_engine2; drop/VSS 4.2187 %
+  OPEN  levels       the engine's run says OPEN
+
+Figures: 33,033 cells, 5,893 um2 of cells, die 106,999 um2, power
+229.3 mW with the four engines (220.9 mW of it in macros), mutants 100%
+and 95%, lines 99.6% and branches 98.9%.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks on this layout: scan shift through the
+engine's 11 chains and the quad's 57 (39,188 flops), four-state reset,
+spine latency (3 cycles), SLVT share and utilization (quad 89.8%, 36.0%
+outside the partitions; two plain channels up to 4.344 um), and clock
+insertion and skew across the quad (clk 543.3 ps and 96.5 ps over 39,151
+sinks; reg_clk 69.6 ps and 2.5 ps) pass. The flat timing in func mode
+fails: setup -101.0 ps and hold -7.1 ps at SS, hold -25.1 ps at FF. Its
+worst setup path leaves ``cfg_req_wdata[14]`` at 480 ps, crosses the quad
+through a delay cell ``HB1xp67`` on a long wire (216 ps) and the engine's
+input hold buffer ``HB4xp67`` (151 ps), and ends at
+``u_engine0/u_cfg.port_wdata[14]``. ``make check-flat-shift``, run after
+``make signoff`` had stopped, passes (setup +712.4 ps, hold +31.2 ps at
+SS and +0.1 ps at FF), as does ``make check-power-sources`` (399 feed
+points).
+
+Not run on this pass: ``make signoff`` again from a clean checkout after
+``3aa5884``; the quad's hold paths in flat func mode were not read.

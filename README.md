@@ -11,7 +11,7 @@ macros in all, so the quad holds 44. The top level (`mte_quad`) holds the
 spine, the register port on its own 200 MHz clock, and the clock, reset
 and scan distribution.
 
-![engine routed](runs/mte_engine_final.png)
+![engine routed](runs/mte_engine_fourth_pass.png)
 
 The specification is in `doc/`: the Abadan-MTE plan, the Abadan-MTE
 interface manual with every port and register, the Abadan-MTE floorplan
@@ -21,23 +21,22 @@ records of the deciding runs are in `runs/`.
 ## Status
 
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
-outline of both levels. Nothing is signed off yet. The engine's current
-figures come from its third pass, built by the flow of commit `2795e1f`
-to its views and run through `signoff run --only
-clocks,ir,slack,electrical` (runs, Engine third pass); its fill, GDS and
-the other checks were not run on that pass. The engine's second pass,
-built by the flow of commit `dc1bf86` to GDS and views, ran the whole
-`signoff run` (`SIGNOFF OPEN`, 25 checks passed). The quad's figures come
-from its run on commit `4b4dac9` with the layer setting of `eacb2af`,
-through detailed route, and from its second pass on the engine's
-second-pass views (runs, Quad second pass), which reached detailed route
-and stopped in its first ECO round; its third pass on the engine's
-third-pass views, with the flow of `2795e1f`, reached global route
-(clock tree -22.8 ps setup at SS; global route +0.3 ps setup at SS and
-+15.0 ps hold at FF); its detailed route, ECO rounds, GDS and sign-off run
-are still to come. Flat figures come from the joined parasitics
-of commit `dc1bf86`. The picture is the engine's filled layout of its
-second pass.
+outline of both levels. Nothing is signed off yet. Both levels were
+built from an empty build folder to GDS and views by the flow of commit
+`803d903` (the quad's ECO slew bound from `3aa5884`), the engine's
+`signoff run` by its make target, and then `make signoff` ran on that
+build (39 minutes): it kept the engine's run (`SIGNOFF OPEN`), ran the
+quad's (`SIGNOFF FAIL`, on pending rows that no longer failed and on a
+GDS that placed the flipped engine copies wrongly) and the own checks,
+and stopped on the flat timing check in func mode, so the flat shift mode
+and the feed point check ran after it by their own targets (both pass).
+With the GDS and the pending rows fixed in `3aa5884`, the quad's GDS was
+written again and its whole `signoff run --record` ran once more:
+`SIGNOFF OPEN`, 25 checks passed (runs, Quad third pass). The engine's
+figures come from its fourth pass (runs, Engine fourth pass), the quad's
+from its third pass, and the flat figures from the joined parasitics of
+these two layouts. The picture is the engine's routed layout of its
+fourth pass; the quad's is `runs/mte_quad_third_pass.png`.
 
 Closed:
 
@@ -57,67 +56,67 @@ Closed:
   looks equivalent and stays open.
 - The engine from RTL to GDS and its hand-off views (abstract LEF, Liberty
   at SS, TT and FF each from a run of its own, netlist, SPEF, SDC), with
-  two scripted ECO rounds, on its second pass (flow of `dc1bf86`):
-  detailed route with 0 violations, +0.1 ps setup at SS and +5.4 ps hold
-  at FF in sign-off. That pass's whole sign-off run passed 25 checks, among them slack, electrical, routing, DRC, LVS, equivalence,
-  gate-level simulation, crossings, power and mutants, and clock slew
-  (37.1 ps at TT against 60 ps).
-- The own checks: scan shift through the engine's 11 chains and through
-  all 57 chains of the quad with the engine copies, SLVT share,
-  utilization and channels at both levels, four-state reset and spine
-  latency on the RTL, and the quad's sign-off feed points against its
-  bumps. The flat checks now read both levels' parasitics as one file and
-  fail when they are missing (runs, Flat checks without the engines'
-  parasitics).
+  two scripted ECO rounds, on its fourth pass: 0 router violations,
+  +2.5 ps setup at SS and +5.6 ps hold at FF in sign-off, port register
+  skew 29.4 ps against 44.45 ps, static drop 0.38% against 0.4%. Its whole
+  `signoff run` passed 27 checks, among them slack, electrical, routing,
+  DRC, LVS, ir, equivalence, gate-level simulation, crossings, power and
+  mutants; `clocks` is open on one pin.
+- The quad from RTL to GDS and views on the engine's fourth pass (third
+  pass): 0 router violations, and its whole `signoff run` (`SIGNOFF
+  OPEN`) passed 25 checks, among them DRC, LVS, routing, placement,
+  structure, equivalence, crossings, gate-level simulation, power,
+  clocks (port skew 14.8 ps, clock slew 50.5 ps), corners, mutants and
+  the bench; the flat shift mode passes (hold +0.1 ps at FF).
+- The own checks on these layouts: scan shift through the engine's 11
+  chains and through all 57 chains of the quad with the engine copies
+  (39,188 flops), four-state reset, spine latency (3 cycles), SLVT share
+  and utilization of both levels, the quad's channels, clock insertion
+  and skew across the quad (543.3 ps and 96.5 ps against 595 and 100 ps),
+  and the quad's sign-off feed points against its bumps.
 
 Open:
 
-- Engine setup: -29.8 ps at SS on 29 of 13,880 endpoints on the third
-  pass (second pass +0.06 ps), on a path launched from a late clock leaf
-  (`signoff/pending`, `mte_engine:slack`).
-- Engine port register skew: 51.6 ps at SS against 44.45 ps on 61 of 727
-  port registers on the third pass (second pass 46.7 ps on 8). Leaves
-  raised by the placement estimate came late again after routing, the
-  responder's read data registers 50 ps after the mean
-  (`mte_engine:clocks`). The engine's flops spread from 256 to 340 ps at
-  SS after routing, against the plan's 40 ps inside an engine.
-- The engine's static drop now passes: 0.31% on VDD and 0.28% on VSS
-  against 0.4% (third pass; second pass 0.50% on VSS), with no cell in
-  the channel between the ring macros.
-- The quad: its earlier run reached detailed route with 0 violations at
-  -61.8 ps setup, on select nets of the spine whose extracted slew was
-  277 ps where the global route's estimate gave about 30 ps. The ECO
-  rounds now bound the quad's slews at 150 ps and route again past
-  DRT-1231. The quad's final database, GDS, views and sign-off run, and
-  `make signoff` end to end, are still to come.
-- Across the quad, on the second pass's routed quad before its ECO with
-  the engine's second pass: clock insertion 546.1 ps and skew 81.6 ps
-  pass; flat setup -47.6 ps at SS and hold -27.1 ps at FF fail
-  (`signoff/pending`, `check-flat`). The second pass's first ECO round put
-  1,970 buffers on slews over 150 ps, and its incremental global route
-  had not ended when the session's time ran out.
+- Engine clock pin slew: 64.0 ps at TT against 60 ps on one flop of
+  7,704, on a tree net that also drives the clock buffers of two store
+  banks 46 um away (`mte_engine:clocks`). A trial that fed the macro
+  buffers from buffers of their own cleared it but put port register
+  skew at 47.9 ps and was not taken (runs, Engine fourth pass).
+- Quad setup: -38.7 ps at SS on 4 of 17,256 endpoints, the
+  configuration write data into an engine, after the second ECO round's
+  slew buffers (`mte_quad:slack`).
+- Quad slews and load: 53 pins over 320 ps at SS (worst 478 ps) and one
+  output over its capacitance (`mte_quad:electrical`).
+- Quad static drop: 4.80% on VDD and 4.22% on VSS against 1.6%, worst
+  inside the engine copies (`mte_quad:ir`); not yet traced.
+- The quad's `levels` check waits on the engine's own pass
+  (`mte_quad:levels`).
+- Flat timing across both levels, func mode: setup -101.0 ps and hold
+  -7.1 ps at SS, hold -25.1 ps at FF, on the configuration write data from
+  the quad through a delay cell on a long wire and the engine's input hold
+  buffer (`check-flat`).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine -29.8 ps setup at SS in sign-off on the third pass (+0.06 ps on the second; 5% OCV, 25 ps uncertainty, extracted); quad -61.8 ps after detailed route, before an ECO; flat -61.8 ps | engine `2795e1f` (third pass), `dc1bf86` (second), quad `4b4dac9` |
-| hold at SS and FF | 8 ps uncertainty | engine +22.2 / +5.8 ps in sign-off; quad +13.9 / -3.6 ps after detailed route; flat +4.1 / -12.6 ps | engine `2795e1f`, quad `4b4dac9` |
-| register clock | 5 ns, asynchronous | quad tree 64.6 to 67.3 ps after routing; flat insertion 70.6 ps, skew 2.8 ps | quad `4b4dac9` |
-| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, `dc1bf86` |
-| engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, `0380a60` |
-| engine cells | 26,000 estimated | 33,543 synthesized, 46,994 routed | engine `2795e1f` |
-| spine cells | 14,000 estimated | 21,818 synthesized, 37,087 routed (about 7,200 of them hold buffers, 656 at the clock tree with the stitching of `f243526`) | quad `4b4dac9` |
+| main clock | 889 ps | engine +2.5 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -38.7 ps in sign-off; flat across both levels -101.0 ps | engine fourth pass and quad third pass, flow of `803d903` and `3aa5884` |
+| hold at SS and FF | 8 ps uncertainty | engine +23.8 / +5.6 ps in sign-off; quad +28.9 / +8.9 ps in sign-off; flat -7.1 / -25.1 ps in func mode, +31.2 / +0.1 ps in shift | same |
+| register clock | 5 ns, asynchronous | quad tree 63.9 to 66.3 ps after extraction; flat insertion 69.6 ps, skew 2.5 ps | quad third pass |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs |
+| engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency` in `make signoff` |
+| engine cells | 26,000 estimated | 33,543 synthesized, 46,487 routed | engine fourth pass |
+| spine cells | 14,000 estimated | 21,818 synthesized in the quad's top level, 33,033 routed with its clock tree, hold and ECO buffers | quad third pass |
 | SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 61.3% after routing | engine `2795e1f` |
-| plain channels | under 10 um | 4.344 um | quad `4b4dac9` |
-| SLVT share | at most 28% | engine 5.2%, quad 4.9% | engine `2795e1f`, quad `4b4dac9` |
-| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, engine `acfa11e`, quad `4b4dac9` |
-| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 546.1 ps, skew 81.6 ps | check-clock by hand on the routed quad of `dc1bf86` before its ECO, engine of `dc1bf86` |
-| static IR drop | 0.4% engine, 1.6% quad | engine 0.31% VDD, 0.28% VSS; quad not measured | engine sign-off, `2795e1f` |
-| power | | engine 55.4 mW in the workload at TT | engine sign-off, `dc1bf86` |
-| mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | `76bec01` |
-| coverage | 90% lines and branches | 99.5%, 98.8% | `dc1bf86` |
+| partition utilization at the start | 53% | 52.6% at the floorplan, 61.1% after routing | engine fourth pass |
+| plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, quad third pass |
+| SLVT share | at most 28% | engine 4.7%, quad 4.9% | `make check-figures`, both passes |
+| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan` in `make signoff` |
+| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 543.3 ps, skew 96.5 ps | `make check-clock` in `make signoff` |
+| static IR drop | 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 4.80% VDD, 4.22% VSS | both sign-off runs |
+| power | | engine 55.2 mW, quad with its four engines 229.3 mW, in the workload at TT | both sign-off runs |
+| mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | both sign-off runs |
+| coverage | 90% lines and branches | 99.5%, 98.8% | both sign-off runs |
 
 ## Building
 
