@@ -88,7 +88,9 @@ Open:
 - Quad slews and load: 53 pins over 320 ps at SS (worst 478 ps) and one
   output over its capacitance (`mte_quad:electrical`).
 - Quad static drop: 4.80% on VDD and 4.22% on VSS against 1.6%, worst
-  inside the engine copies (`mte_quad:ir`); not yet traced.
+  at the centre of an engine copy, where the analysis holds one supply
+  node per copy that carries its whole current (`mte_quad:ir`); the
+  cause is not yet traced.
 - The quad's `levels` check waits on the engine's own pass
   (`mte_quad:levels`).
 - Flat timing across both levels, func mode: setup -101.0 ps and hold
