@@ -38,8 +38,94 @@ proc electrical_misses {} {
 set setup [setup_slack]
 set hold [hold_slack]
 set electrical [electrical_misses]
+
+# registers on inner tree nets
+# The tree builder leaves a few registers on a net that also drives buffers. The engine's fourth pass had
+# u_store.u_bank3.chip_enable on clknet_5_14_0, at the far end of its 46 um run to two store-bank clock buffers,
+# with a clock pin slew of 64.0 ps at TT against 60 ps (runs, Engine fourth pass), while its neighbours sat on a
+# leaf buffer 3 um away. Where FLOW_ECO_LEAF_DISTANCE is set, the first round moves each such register to the
+# nearest leaf net that the same net drives, if that leaf's buffer lies within the distance.
+set leaf_moves {}
+if {[info exists ::env(FLOW_ECO_LEAF_DISTANCE)] && $::env(FLOW_ECO_LEAF_DISTANCE) ne "" && $::env(FLOW_ECO_FROM) eq "10_route"} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bound [expr {$::env(FLOW_ECO_LEAF_DISTANCE) * $dbu}]
+  proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  proc is_register {master} {
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        lappend registers $iterm
+      } elseif {[regexp {^BUF} [$master getName]]} {
+        set leaf_net [[$inst findITerm Y] getNet]
+        if {$leaf_net eq "NULL"} continue
+        foreach load [$leaf_net getITerms] {
+          if {![$load isOutputSignal] && [is_register [[$load getInst] getMaster]]} {
+            lappend leaves [list $inst $leaf_net]
+            break
+          }
+        }
+      }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    foreach iterm $registers {
+      lassign [inst_centre [$iterm getInst]] x y
+      set best ""
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign [inst_centre [lindex $leaf 0]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best [lindex $leaf 1]
+          set best_distance $distance
+        }
+      }
+      if {$best_distance <= $bound} {
+        lappend leaf_moves [list $iterm $net $best $best_distance]
+      } else {
+        puts [format "eco: %s stays on %s, its nearest leaf is %.1f um away" [[$iterm getInst] getName] [$net getName] \
+          [expr {$best_distance / double($dbu)}]]
+      }
+    }
+  }
+}
 puts [format "eco: setup %.1f ps, hold %.1f ps before the repair" $setup $hold]
 if {$electrical ne ""} { puts $electrical }
+
+# hold at the partitions' inputs
+# A hardened partition's timing view carries no on-chip variation: write_timing_model wrote the engine's hold
+# value at core_req_valid as 136.07 ps at FF with the engine's derates of 0.95 and 1.05, with 0.8 and 1.2, and
+# with none. Flat timing of the quad's third pass read hold at the engines' inputs up to 25 ps worse than the
+# quad's own analysis (core_req_valid into u_engine0, -25.1 ps flat against +0.05 ps). Where
+# FLOW_ECO_PARTITION_HOLD is set, each input of a hardened partition with less hold slack than that gets delay
+# cells in front of it, as long as its setup slack keeps FLOW_ECO_PARTITION_SETUP_ROOM.
+proc partition_hold_pins {bound} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $bound -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+set partition_hold [expr {[info exists ::env(FLOW_ECO_PARTITION_HOLD)] && $::env(FLOW_ECO_PARTITION_HOLD) ne ""}]
+set partition_pins {}
+if {$partition_hold} {
+  set partition_pins [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]
+  puts "eco: [llength $partition_pins] partition inputs with less than $::env(FLOW_ECO_PARTITION_HOLD) ps of hold slack"
+}
 
 # nets that the router left with a violation
 set violating {}
@@ -52,7 +138,7 @@ if {[file exists $results/$::env(FLOW_ECO_FROM)_drc.rpt]} {
 }
 puts "eco: [llength $violating] nets with router violations"
 
-if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating]} {
+if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating] || [llength $leaf_moves] || [llength $partition_pins]} {
   set block [ord::get_db_block]
 
   # net pins and places before the repair
@@ -74,13 +160,54 @@ if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  foreach move $leaf_moves {
+    lassign $move iterm from to distance
+    $iterm disconnect
+    $iterm connect $to
+    puts [format "eco: %s from %s to the leaf net %s, %.1f um away" [[$iterm getInst] getName] [$from getName] \
+      [$to getName] [expr {$distance / double($dbu)}]]
+  }
+
   # repair
+  # The HB delay cells serve hold repair alone. Left free, the quad's two rounds of its third pass put 164
+  # buffers on slews, 101 of them HB1xp67, on its long configuration and scan nets; after extraction these
+  # drove slews up to 478 ps and cost the worst path about 35 ps (runs, Quad third pass).
+  set hold_cells [get_lib_cells */HB*]
+  set_dont_use $hold_cells
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   # Setup is repaired by sizing and threshold voltage alone. New buffers would be timed without parasitics
   # (EST-0027), and rebuffering a routed net stopped on its global route (RSZ-0074).
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+
+  if {$partition_hold} {
+    set delayed 0
+    set held {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set pins [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]
+      set inserted 0
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {$name in $held} continue
+        set pin_setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+        if {$pin_setup ne "" && $pin_setup < $::env(FLOW_ECO_PARTITION_SETUP_ROOM)} {
+          puts [format "eco: %s keeps its hold slack, its setup slack is %.1f ps" $name $pin_setup]
+          lappend held $name
+          continue
+        }
+        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+          -buffer_name eco_partition_hold_${::env(FLOW_ECO_TO)}_$delayed -net_name eco_partition_hold_net_${::env(FLOW_ECO_TO)}_$delayed
+        incr delayed
+        incr inserted
+      }
+      puts "eco: pass $pass, $inserted delay cells in front of partition inputs"
+      if {!$inserted} break
+    }
+    puts [format "eco: %d partition inputs under %s ps of hold slack after the delay cells" \
+      [llength [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]] $::env(FLOW_ECO_PARTITION_HOLD)]
+  }
 
   # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.
   set mended 0

@@ -45,6 +45,9 @@ mte_engine_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 mte_engine_HOLD_MARGIN := 10
 mte_engine_ECO_HOLD_MARGIN := 5
 mte_engine_ECO_MAX_SLEW :=
+# The first ECO round moves a register that the tree builder left on an inner tree net to the nearest leaf net
+# within 10 um (flow/eco.tcl, registers on inner tree nets).
+mte_engine_ECO_LEAF_DISTANCE := 10
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
 mte_quad_PDN := flow/pdn_quad.tcl
@@ -74,6 +77,11 @@ mte_quad_ECO_HOLD_MARGIN := 15
 # that round still had 335 violations after 17 iterations and 90 minutes (runs, Quad third pass); the routed quad was
 # at +1.9 ps setup at SS before that round, and 44 pins, the engines' scan and configuration inputs, were over 320 ps.
 mte_quad_ECO_MAX_SLEW := 300
+# The engine's timing views carry no on-chip variation, and flat timing read hold at the engines' inputs up to 25 ps
+# worse than the quad's own analysis (runs, Quad third pass), so the ECO rounds hold those inputs to 35 ps where
+# their setup slack keeps 80 ps (flow/eco.tcl, hold at the partitions' inputs).
+mte_quad_ECO_PARTITION_HOLD := 35
+mte_quad_ECO_PARTITION_SETUP_ROOM := 80
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
@@ -85,7 +93,8 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
-  FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) \
+  FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
+  FLOW_ECO_PARTITION_HOLD=$$($(1)_ECO_PARTITION_HOLD) FLOW_ECO_PARTITION_SETUP_ROOM=$$($(1)_ECO_PARTITION_SETUP_ROOM) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)

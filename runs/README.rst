@@ -200,6 +200,16 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,843
+   * - fifth pass, one register moved onto its clock leaf in the first ECO round, whole sign-off PASS
+     - this pass (flow/eco.tcl)
+     - engine
+     - GDS
+     - +2.5
+     - 0
+     - +23.8 / +5.4
+     - 0
+     - 0
+     - 6,843
    * - third pass on the engine's fourth pass, two ECO rounds, whole sign-off
      - ``3aa5884``
      - quad
@@ -217,8 +227,9 @@ Quad clock tree and global route, Flat checks without the engines'
 parasitics, Engine second pass: power grid, clock tree and two ECO
 rounds, Quad second pass on the engine's new views, Engine third
 pass: ring channel kept free, late clock leaves raised, Engine
-fourth pass: second-pass clock tree with the ring channel kept free, and
-Quad third pass: detailed route, two ECO rounds, GDS and sign-off.
+fourth pass: second-pass clock tree with the ring channel kept free,
+Quad third pass: detailed route, two ECO rounds, GDS and sign-off, and
+Engine fifth pass: one register moved onto its leaf in the first ECO round.
 ``mte_quad_third_pass.png`` is the quad's final database of its third
 pass, ``mte_engine_fourth_pass.png`` the engine's final database of the
 fourth pass, before fill, and ``mte_engine_third_pass.png`` that of the third
