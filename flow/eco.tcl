@@ -19,6 +19,16 @@ if {$::env(FLOW_ECO_MAX_SLEW) ne ""} {
 }
 file delete $results/${output}_clean
 
+# setup margin
+# Sign-off times a port against the clock arrival of the register nearest the mean, which its own extraction
+# picks; on the quad's fourth pass that register came 4.4 ps earlier than the flow's, and scan_out[0] missed by
+# 1.1 ps in sign-off at +3.3 ps in the flow (runs, Quad fourth pass). FLOW_ECO_SETUP_MARGIN keeps setup repair
+# that far above zero.
+set setup_margin 0
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] && $::env(FLOW_ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+}
+
 # what the routed layout misses
 proc setup_slack {} {
   return [expr {1e12 * [sta::worst_slack_scene ss max]}]
@@ -138,7 +148,7 @@ if {[file exists $results/$::env(FLOW_ECO_FROM)_drc.rpt]} {
 }
 puts "eco: [llength $violating] nets with router violations"
 
-if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating] || [llength $leaf_moves] || [llength $partition_pins]} {
+if {$setup < $setup_margin || $hold < 0 || $electrical ne "" || [llength $violating] || [llength $leaf_moves] || [llength $partition_pins]} {
   set block [ord::get_db_block]
 
   # net pins and places before the repair
@@ -178,7 +188,7 @@ if {$setup < 0 || $hold < 0 || $electrical ne "" || [llength $violating] || [lle
   repair_design -slew_margin 0 -cap_margin 0
   # Setup is repaired by sizing and threshold voltage alone. New buffers would be timed without parasitics
   # (EST-0027), and rebuffering a routed net stopped on its global route (RSZ-0074).
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 

@@ -77,11 +77,14 @@ mte_quad_ECO_HOLD_MARGIN := 15
 # that round still had 335 violations after 17 iterations and 90 minutes (runs, Quad third pass); the routed quad was
 # at +1.9 ps setup at SS before that round, and 44 pins, the engines' scan and configuration inputs, were over 320 ps.
 mte_quad_ECO_MAX_SLEW := 300
-# The engine's timing views carry no on-chip variation, and flat timing read hold at the engines' inputs up to 25 ps
-# worse than the quad's own analysis (runs, Quad third pass), so the ECO rounds hold those inputs to 35 ps where
-# their setup slack keeps 80 ps (flow/eco.tcl, hold at the partitions' inputs).
-mte_quad_ECO_PARTITION_HOLD := 35
+# The engine's timing views carry no on-chip variation and a lumped input load, and flat timing read hold at the
+# engines' inputs up to 25 ps worse than the quad's own analysis in the third pass, and 50.6 ps worse behind a
+# delay cell in the fourth (runs, Quad fourth pass), so the ECO rounds hold those inputs to 60 ps where their setup
+# slack keeps 80 ps (flow/eco.tcl, hold at the partitions' inputs).
+mte_quad_ECO_PARTITION_HOLD := 60
 mte_quad_ECO_PARTITION_SETUP_ROOM := 80
+# Sign-off's port timing follows a register that its own extraction picks, 4.4 ps off the flow's on the fourth pass.
+mte_quad_ECO_SETUP_MARGIN := 10
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
@@ -94,7 +97,7 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
   FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
-  FLOW_ECO_PARTITION_HOLD=$$($(1)_ECO_PARTITION_HOLD) FLOW_ECO_PARTITION_SETUP_ROOM=$$($(1)_ECO_PARTITION_SETUP_ROOM) \
+  FLOW_ECO_PARTITION_HOLD=$$($(1)_ECO_PARTITION_HOLD) FLOW_ECO_PARTITION_SETUP_ROOM=$$($(1)_ECO_PARTITION_SETUP_ROOM) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
