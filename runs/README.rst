@@ -201,7 +201,7 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 6,843
    * - fifth pass, one register moved onto its clock leaf in the first ECO round, whole sign-off PASS
-     - this pass (flow/eco.tcl)
+     - ``92d090c``
      - engine
      - GDS
      - +2.5
@@ -220,6 +220,16 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 5,893
+   * - fourth pass on the engine's fifth pass: M8 at 5 um and M7 centre pairs, ECO without HB buffers, partition-input hold to 60 ps, whole sign-off PASS
+     - ``67e6f05``
+     - quad
+     - GDS
+     - +14.0
+     - 0
+     - +29.0 / +14.5
+     - 0
+     - 0
+     - 5,939
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -229,7 +239,10 @@ rounds, Quad second pass on the engine's new views, Engine third
 pass: ring channel kept free, late clock leaves raised, Engine
 fourth pass: second-pass clock tree with the ring channel kept free,
 Quad third pass: detailed route, two ECO rounds, GDS and sign-off, and
-Engine fifth pass: one register moved onto its leaf in the first ECO round.
+Engine fifth pass: one register moved onto its leaf in the first ECO round,
+and Quad fourth pass: bump grid for the lumped engines, ECO buffers without
+HB cells, partition-input hold. ``mte_quad_fourth_pass.png`` is the quad's
+final database of its fourth pass with its M7 and M9 wiring.
 ``mte_quad_third_pass.png`` is the quad's final database of its third
 pass, ``mte_engine_fourth_pass.png`` the engine's final database of the
 fourth pass, before fill, and ``mte_engine_third_pass.png`` that of the third

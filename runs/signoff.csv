@@ -15,16 +15,16 @@ mte_engine,timed_endpoints,30669
 mte_engine,wire_length_um,413588
 mte_quad,bench_cycles,8159
 mte_quad,bench_flits_per_kcycle,1000
-mte_quad,cell_area_um2,5892.8
+mte_quad,cell_area_um2,5938.77
 mte_quad,core_area_um2,106449
 mte_quad,die_area_um2,106999
 mte_quad,excepted_endpoints,274
 mte_quad,exceptions,9
-mte_quad,hold_slack_ns,0.008854
+mte_quad,hold_slack_ns,0.014502
 mte_quad,max_delays_ns,0.889
 mte_quad,period_ns,0.889
-mte_quad,power_mw,229.306
-mte_quad,setup_slack_ns,-0.038658
+mte_quad,power_mw,229.32
+mte_quad,setup_slack_ns,0.014412
 mte_quad,synth_cells,21814
 mte_quad,timed_endpoints,36034
-mte_quad,wire_length_um,411123
+mte_quad,wire_length_um,411651

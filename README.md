@@ -13,6 +13,8 @@ and scan distribution.
 
 ![engine routed](runs/mte_engine_fourth_pass.png)
 
+![quad routed](runs/mte_quad_fourth_pass.png)
+
 The specification is in `doc/`: the Abadan-MTE plan, the Abadan-MTE
 interface manual with every port and register, the Abadan-MTE floorplan
 manual and the Abadan-MTE design review. The table of runs and the
@@ -21,22 +23,18 @@ records of the deciding runs are in `runs/`.
 ## Status
 
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), with the
-outline of both levels. Nothing is signed off yet. Both levels were
-built from an empty build folder to GDS and views by the flow of commit
-`803d903` (the quad's ECO slew bound from `3aa5884`), the engine's
-`signoff run` by its make target, and then `make signoff` ran on that
-build (39 minutes): it kept the engine's run (`SIGNOFF OPEN`), ran the
-quad's (`SIGNOFF FAIL`, on pending rows that no longer failed and on a
-GDS that placed the flipped engine copies wrongly) and the own checks,
-and stopped on the flat timing check in func mode, so the flat shift mode
-and the feed point check ran after it by their own targets (both pass).
-With the GDS and the pending rows fixed in `3aa5884`, the quad's GDS was
-written again and its whole `signoff run --record` ran once more:
-`SIGNOFF OPEN`, 25 checks passed (runs, Quad third pass). The engine's
-figures come from its fourth pass (runs, Engine fourth pass), the quad's
-from its third pass, and the flat figures from the joined parasitics of
-these two layouts. The picture is the engine's routed layout of its
-fourth pass; the quad's is `runs/mte_quad_third_pass.png`.
+outline of both levels. Both levels are signed off: the engine's whole
+`signoff run` says `SIGNOFF PASS` with 28 checks passed (runs, Engine
+fifth pass), and the quad's, with the engine's run as its engine report,
+`SIGNOFF PASS` with 29 checks passed (runs, Quad fourth pass). The
+engine's figures come from its fifth pass, built with the flow of commit
+`92d090c`; the quad's from the second run of its fourth pass, with the
+flow of commit `67e6f05`; the flat figures from the joined parasitics of
+these two layouts. The engine rebuilt from an empty folder in a clean
+clone gives the same netlist, reports and Liberty views byte for byte.
+The picture is the engine's routed layout of its fourth pass, which its
+fifth pass changes only in one register's clock pin and 32 routed nets;
+the quad's is `runs/mte_quad_fourth_pass.png`.
 
 Closed:
 
@@ -56,66 +54,54 @@ Closed:
   looks equivalent and stays open.
 - The engine from RTL to GDS and its hand-off views (abstract LEF, Liberty
   at SS, TT and FF each from a run of its own, netlist, SPEF, SDC), with
-  two scripted ECO rounds, on its fourth pass: 0 router violations,
-  +2.5 ps setup at SS and +5.6 ps hold at FF in sign-off, port register
-  skew 29.4 ps against 44.45 ps, static drop 0.38% against 0.4%. Its whole
-  `signoff run` passed 27 checks, among them slack, electrical, routing,
-  DRC, LVS, ir, equivalence, gate-level simulation, crossings, power and
-  mutants; `clocks` is open on one pin.
-- The quad from RTL to GDS and views on the engine's fourth pass (third
-  pass): 0 router violations, and its whole `signoff run` (`SIGNOFF
-  OPEN`) passed 25 checks, among them DRC, LVS, routing, placement,
-  structure, equivalence, crossings, gate-level simulation, power,
-  clocks (port skew 14.8 ps, clock slew 50.5 ps), corners, mutants and
-  the bench; the flat shift mode passes (hold +0.1 ps at FF).
-- The own checks on these layouts: scan shift through the engine's 11
-  chains and through all 57 chains of the quad with the engine copies
-  (39,188 flops), four-state reset, spine latency (3 cycles), SLVT share
-  and utilization of both levels, the quad's channels, clock insertion
-  and skew across the quad (543.3 ps and 96.5 ps against 595 and 100 ps),
-  and the quad's sign-off feed points against its bumps.
+  two scripted ECO rounds: 0 router violations, +2.5 ps setup at SS and
+  +5.6 ps hold at FF, port register skew 29.4 ps against 44.45 ps, worst
+  register clock slew 27.2 ps at TT against 60 ps, static drop 0.38%
+  against 0.4%; whole `signoff run`: `SIGNOFF PASS`.
+- The quad from RTL to GDS and views on the engine's fifth pass: 0 router
+  violations, +14.4 ps setup at SS and +14.5 ps hold at FF, no slew or
+  load over its limit, port skew 13.0 ps, static drop 1.20% on VDD and
+  1.00% on VSS against 1.6%, DRC 0 and LVS clean; whole `signoff run`:
+  `SIGNOFF PASS`.
+- The own checks on the third pass's layouts: scan shift through the
+  engine's 11 chains and through all 57 chains of the quad with the engine
+  copies (39,188 flops), four-state reset, spine latency (3 cycles), SLVT
+  share and utilization of both levels, the quad's channels, clock
+  insertion and skew across the quad (543.3 ps and 96.5 ps against 595
+  and 100 ps), and the quad's sign-off feed points against its bumps. On
+  the fourth pass, flat timing in shift mode passes (hold +1.8 ps at FF).
 
 Open:
 
-- Engine clock pin slew: 64.0 ps at TT against 60 ps on one flop of
-  7,704, on a tree net that also drives the clock buffers of two store
-  banks 46 um away (`mte_engine:clocks`). A trial that fed the macro
-  buffers from buffers of their own cleared it but put port register
-  skew at 47.9 ps and was not taken (runs, Engine fourth pass).
-- Quad setup: -38.7 ps at SS on 4 of 17,256 endpoints, the
-  configuration write data into an engine, after the second ECO round's
-  slew buffers (`mte_quad:slack`).
-- Quad slews and load: 53 pins over 320 ps at SS (worst 478 ps) and one
-  output over its capacitance (`mte_quad:electrical`).
-- Quad static drop: 4.80% on VDD and 4.22% on VSS against 1.6%, worst
-  at the centre of an engine copy, where the analysis holds one supply
-  node per copy that carries its whole current (`mte_quad:ir`); the
-  cause is not yet traced.
-- The quad's `levels` check waits on the engine's own pass
-  (`mte_quad:levels`).
-- Flat timing across both levels, func mode: setup -101.0 ps and hold
-  -7.1 ps at SS, hold -25.1 ps at FF, on the configuration write data from
-  the quad through a delay cell on a long wire and the engine's input hold
-  buffer (`check-flat`).
+- Flat timing across both levels, func mode: hold -6.6 ps at FF on
+  engine inputs from the quad's core ports (`core_req_valid`,
+  `core_rsp_ready`) where the quad's ECO rounds kept further delay cells
+  out for lack of setup slack; setup +2.5 ps and hold +23.7 ps at SS pass
+  (`check-flat`). The engine's timing views carry no on-chip variation
+  (`write_timing_model` ignores the derates) and give each input a lumped
+  load, so the quad's own analysis reads these inputs better than flat
+  timing does (runs, Quad fourth pass).
+- `make signoff` from a clean clone of the final commit is running at
+  the time of this commit; its result is recorded in a later commit.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +2.5 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad -38.7 ps in sign-off; flat across both levels -101.0 ps | engine fourth pass and quad third pass, flow of `803d903` and `3aa5884` |
-| hold at SS and FF | 8 ps uncertainty | engine +23.8 / +5.6 ps in sign-off; quad +28.9 / +8.9 ps in sign-off; flat -7.1 / -25.1 ps in func mode, +31.2 / +0.1 ps in shift | same |
-| register clock | 5 ns, asynchronous | quad tree 63.9 to 66.3 ps after extraction; flat insertion 69.6 ps, skew 2.5 ps | quad third pass |
+| main clock | 889 ps | engine +2.5 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad +14.4 ps in sign-off; flat across both levels +2.5 ps | engine fifth pass (`92d090c`), quad fourth pass (`67e6f05`) |
+| hold at SS and FF | 8 ps uncertainty | engine +23.8 / +5.6 ps in sign-off; quad +29.0 / +14.5 ps in sign-off; flat +23.7 / -6.6 ps in func mode, +31.2 / +1.8 ps in shift | same |
+| register clock | 5 ns, asynchronous | quad tree, port skew 1.3 ps in sign-off; flat insertion 69.6 ps, skew 2.5 ps on the third pass | quad fourth and third pass |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency` in `make signoff` |
-| engine cells | 26,000 estimated | 33,543 synthesized, 46,487 routed | engine fourth pass |
-| spine cells | 14,000 estimated | 21,818 synthesized in the quad's top level, 33,033 routed with its clock tree, hold and ECO buffers | quad third pass |
+| engine cells | 26,000 estimated | 33,543 synthesized, 46,487 routed | engine fifth pass |
+| spine cells | 14,000 estimated | 21,818 synthesized in the quad's top level, 33,647 routed with its clock tree, hold, input delay and ECO buffers | quad fourth pass |
 | SRAM macros | 44 | 44 (11 per engine) | |
 | partition utilization at the start | 53% | 52.6% at the floorplan, 61.1% after routing | engine fourth pass |
 | plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, quad third pass |
-| SLVT share | at most 28% | engine 4.7%, quad 4.9% | `make check-figures`, both passes |
+| SLVT share | at most 28% | engine 4.7%, quad 4.7% | engine fifth and quad fourth pass reports |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan` in `make signoff` |
 | clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 543.3 ps, skew 96.5 ps | `make check-clock` in `make signoff` |
-| static IR drop | 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 4.80% VDD, 4.22% VSS | both sign-off runs |
+| static IR drop | 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS, with each engine's current lumped on its centre line | both sign-off runs |
 | power | | engine 55.2 mW, quad with its four engines 229.3 mW, in the workload at TT | both sign-off runs |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | both sign-off runs |
 | coverage | 90% lines and branches | 99.5%, 98.8% | both sign-off runs |
