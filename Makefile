@@ -30,8 +30,8 @@ early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
 # committed source of the design, bench, constraints and settings. A run that ends without its report
 # fails the build, and the verdicts are read after both runs, so that one build shows the misses of both
 # levels. The own checks are started through SIGNOFF_CHECKS, since a recipe line that names $(MAKE) runs
-# even under make -n.
-SIGNOFF_CHECKS = $(MAKE) --no-print-directory checks
+# even under make -n, and with -k, so that a failing check leaves the others to run.
+SIGNOFF_CHECKS = $(MAKE) --no-print-directory -k checks
 # A change to the pending list alone leaves a run as it is, since the list changes only the verdict.
 SIGNOFF_SOURCES := $(filter-out signoff/pending,$(wildcard rtl/* tb/* models/* constraints/* designs/* signoff/*)) \
   doc/plan.rst mk/flow.mk

@@ -249,12 +249,13 @@ Power grid
      - quad
      - 0.544
      - 10.8
-     - vertical straps over the whole quad, joined to the engines' M6 pins
+     - vertical straps over the whole quad, joined to the engines' M6 pins,
+       and one more VDD and VSS pair over each engine copy's centre line
    * - M8
      - quad
      - 1.6
-     - 40
-     - horizontal straps, VDD and VSS 20 apart
+     - 5
+     - horizontal straps, VDD and VSS 2.5 apart
    * - M9
      - quad
      - 1.6
@@ -262,10 +263,16 @@ Power grid
      - vertical straps under the bumps, the quad's supply pins
 
 The bumps stand in an array of 40 pitch for each rail, with the VDD and
-VSS arrays offset by 20 in both directions. A VDD bump sits where a VDD
-strap of M9 crosses a VDD strap of M8, and a VSS bump likewise. The power
-stage writes each bump's feed points, on the M9 strap under the pad, to
-``bumps.tsv`` in the quad's build folder.
+VSS arrays offset by 20 in both directions. A bump sits on an M9 strap of
+its rail, the VSS rows 9.2 above the core's lower edge and the VDD rows 20
+above them. The power stage writes each bump's feed points, on the M9
+strap under the pad, to ``bumps.tsv`` in the quad's build folder.
+
+The static drop analysis of sign-off gives each engine copy's whole current
+to the middle of each of its M6 supply straps, on the copy's centre line.
+With M8 at a pitch of 40 and no M7 strap on that line it read 4.8% there;
+the M8 pitch of 5 and the M7 pair over the centre line bring it to 1.2%
+(runs, Quad fourth pass). M8 carries no signals.
 
 Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and
 M9 a cut pitch of 0.114, since the grid generator's default via arrays

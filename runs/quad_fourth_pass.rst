@@ -177,3 +177,39 @@ shift mode passes (setup +712.5 ps, hold +31.2 ps at SS and +1.8 ps at FF).
 The picture ``mte_quad_fourth_pass.png`` shows the final database's cells
 and its M7 and M9 wiring and straps; the engine copies' abstracts show no
 cells.
+
+make signoff from a clean clone
+-------------------------------
+
+A clean clone of the repository, with an empty build folder, built the
+engine from synthesis to GDS and views (``make mte_engine-gds
+mte_engine-views``, commit ``92d090c``), then ran ``make -j2 signoff`` on
+commit ``67e6f05``, whose first step ran the engine's two ECO rounds again
+for the changed ``flow/eco.tcl``, and was brought to commit ``12ce0b3``
+(records and pending list only) before its quad sign-off started. From
+synthesis to the last check it took 3 hours 48 minutes next to the other
+runs of this pass. Its engine netlist, reports and Liberty views equal
+this folder's byte for byte, and its quad's final report equals the
+second run's.
+
+::
+
+  SIGNOFF PASS mte_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS mte_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  CHECK scan-mte_engine PASS 11 chains, 7704 flops, 700 to 701 long, 957 shifts
+  CHECK xprop PASS 16 control groups known in all 64 cycles after both resets
+  CHECK latency PASS 3 to 3 cycles over 32 source, target and vc pairs, limit 4
+  CHECK figures-mte_engine PASS SLVT 4.7% of 46487 cells, utilization 61.1%
+  CHECK figures-mte_quad PASS SLVT 4.7% of 33647 cells, utilization 89.9% (36.3% outside the partitions),
+                         2 plain channels up to 4.344 um
+  CHECK clock PASS clk 39151 sinks, insertion 541.8 ps, skew 92.7 ps; reg_clk 89 sinks, insertion 69.9 ps, skew 2.5 ps
+  CHECK scan-mte_quad PASS 57 chains, 39188 flops, 89 to 701 long, 957 shifts
+  CHECK flat-func FAIL func: setup ss 2.5 ps, hold ss 23.7 ps, setup ff 167.5 ps, hold ff -6.6 ps
+  CHECK flat-shift PASS shift: setup ss 712.5 ps, hold ss 31.2 ps, setup ff 796.8 ps, hold ff 1.8 ps
+
+``make signoff`` failed on the flat func check, the one listed miss, and
+make stopped before ``check-power-sources``, which then ran alone in the
+same clone: ``CHECK power-sources PASS 399 feed points match bumps.tsv``.
+The own checks now run under ``make -k``, so that one failing check leaves
+the others to run. The quad's sign-off in this run compared its figures
+with ``runs/signoff.csv`` (``record`` passed).

@@ -63,7 +63,17 @@ Closed:
   load over its limit, port skew 13.0 ps, static drop 1.20% on VDD and
   1.00% on VSS against 1.6%, DRC 0 and LVS clean; whole `signoff run`:
   `SIGNOFF PASS`.
-- The own checks on the third pass's layouts: scan shift through the
+- `make signoff` from a clean clone with an empty build folder (commit
+  `12ce0b3`, its engine stages begun on `92d090c` and `67e6f05` with the
+  same engine inputs): both levels `SIGNOFF PASS`, and every own check
+  passes but flat timing in func mode (runs, Quad fourth pass, make
+  signoff from a clean clone): scan shift through the engine's 11 chains
+  and all 57 quad chains (39,188 flops), four-state reset, spine latency
+  (3 cycles), SLVT share and utilization, the quad's channels (4.344 um),
+  clock insertion and skew across the quad (541.8 ps and 92.7 ps against
+  595 and 100 ps), flat shift mode (hold +1.8 ps at FF) and the sign-off
+  feed points against the bumps.
+- Earlier, the own checks on the third pass's layouts: scan shift through the
   engine's 11 chains and through all 57 chains of the quad with the engine
   copies (39,188 flops), four-state reset, spine latency (3 cycles), SLVT
   share and utilization of both levels, the quad's channels, clock
@@ -81,8 +91,6 @@ Open:
   (`write_timing_model` ignores the derates) and give each input a lumped
   load, so the quad's own analysis reads these inputs better than flat
   timing does (runs, Quad fourth pass).
-- `make signoff` from a clean clone of the final commit is running at
-  the time of this commit; its result is recorded in a later commit.
 
 ## Targets
 
@@ -90,7 +98,7 @@ Open:
 |---|---|---|---|
 | main clock | 889 ps | engine +2.5 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad +14.4 ps in sign-off; flat across both levels +2.5 ps | engine fifth pass (`92d090c`), quad fourth pass (`67e6f05`) |
 | hold at SS and FF | 8 ps uncertainty | engine +23.8 / +5.6 ps in sign-off; quad +29.0 / +14.5 ps in sign-off; flat +23.7 / -6.6 ps in func mode, +31.2 / +1.8 ps in shift | same |
-| register clock | 5 ns, asynchronous | quad tree, port skew 1.3 ps in sign-off; flat insertion 69.6 ps, skew 2.5 ps on the third pass | quad fourth and third pass |
+| register clock | 5 ns, asynchronous | quad tree, port skew 1.3 ps in sign-off; flat insertion 69.9 ps, skew 2.5 ps | quad fourth pass |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency` in `make signoff` |
 | engine cells | 26,000 estimated | 33,543 synthesized, 46,487 routed | engine fifth pass |
@@ -100,7 +108,7 @@ Open:
 | plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, quad third pass |
 | SLVT share | at most 28% | engine 4.7%, quad 4.7% | engine fifth and quad fourth pass reports |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan` in `make signoff` |
-| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 543.3 ps, skew 96.5 ps | `make check-clock` in `make signoff` |
+| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 541.8 ps, skew 92.7 ps | `make check-clock` in `make signoff`, fourth pass |
 | static IR drop | 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS, with each engine's current lumped on its centre line | both sign-off runs |
 | power | | engine 55.2 mW, quad with its four engines 229.3 mW, in the workload at TT | both sign-off runs |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% | both sign-off runs |
