@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 160.704 x 139.272 um
+[[goal]]
+figure = "die_area_um2"
+max = 22382

@@ -63,3 +63,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 376.704 x 284.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 107000
