@@ -112,29 +112,47 @@ if {[info exists ::env(FLOW_ECO_LEAF_DISTANCE)] && $::env(FLOW_ECO_LEAF_DISTANCE
 puts [format "eco: setup %.1f ps, hold %.1f ps before the repair" $setup $hold]
 if {$electrical ne ""} { puts $electrical }
 
-# hold at the partitions' inputs
-# A hardened partition's timing view carries no on-chip variation: write_timing_model wrote the engine's hold
-# value at core_req_valid as 136.07 ps at FF with the engine's derates of 0.95 and 1.05, with 0.8 and 1.2, and
-# with none. Flat timing of the quad's third pass read hold at the engines' inputs up to 25 ps worse than the
-# quad's own analysis (core_req_valid into u_engine0, -25.1 ps flat against +0.05 ps). Where
-# FLOW_ECO_PARTITION_HOLD is set, each input of a hardened partition with less hold slack than that gets delay
-# cells in front of it, as long as its setup slack keeps FLOW_ECO_PARTITION_SETUP_ROOM.
-proc partition_hold_pins {bound} {
-  set block [ord::get_db_block]
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $bound -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-    lappend pins $pin
+# hold at the partitions' inputs, from flat timing
+# A hardened partition's timing view carries no on-chip variation (write_timing_model wrote the engine's hold value
+# at core_req_valid as 136.07 ps at FF with any derate) and lumps each input's load, so the quad's own analysis read
+# hold at the engines' inputs up to 50 ps better than flat timing (runs, Quad fourth pass). Where
+# FLOW_ECO_FLAT_INPUTS names the flat table of the round's database (flow/flat_inputs.tcl), each input under
+# FLOW_ECO_FLAT_HOLD of flat hold slack gets its own target on the view: that slack plus the pin's difference
+# between the view and flat timing at each corner.
+set flat_targets [dict create]
+if {[info exists ::env(FLOW_ECO_FLAT_INPUTS)] && $::env(FLOW_ECO_FLAT_INPUTS) ne ""} {
+  set ::flat_hold $::env(FLOW_ECO_FLAT_HOLD)
+  proc pin_slacks {pin} {
+    set slacks [dict create]
+    foreach corner $::corners {
+      set path [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin] 0]
+      dict set slacks $corner [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+    }
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -to $pin] 0]
+    dict set slacks setup [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+    return $slacks
   }
-  return $pins
-}
-set partition_hold [expr {[info exists ::env(FLOW_ECO_PARTITION_HOLD)] && $::env(FLOW_ECO_PARTITION_HOLD) ne ""}]
-set partition_pins {}
-if {$partition_hold} {
-  set partition_pins [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]
-  puts "eco: [llength $partition_pins] partition inputs with less than $::env(FLOW_ECO_PARTITION_HOLD) ps of hold slack"
+  set table [open $::env(FLOW_ECO_FLAT_INPUTS)]
+  set header [split [gets $table] \t]
+  if {[lindex $header 0] ne "pin" || [lindex $header end] ne "setup_ss"} { error "eco: unreadable flat table header: $header" }
+  set columns [lrange $header 1 end-1]
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    set pin [lindex $fields 0]
+    if {[llength $fields] != [llength $header] || [get_pins -quiet $pin] eq ""} { error "eco: flat table line not in the design: $line" }
+    set view [pin_slacks $pin]
+    set target [dict create setup [lindex $fields end] view_setup [dict get $view setup]]
+    set short 0
+    foreach column $columns value [lrange $fields 1 end-1] {
+      if {$value eq "-"} continue
+      set corner [string range $column 5 end]
+      dict set target $corner [expr {$flat_hold - $value + [dict get $view $corner]}]
+      if {$value < $flat_hold} { set short 1 }
+    }
+    if {$short} { dict set flat_targets $pin $target }
+  }
+  close $table
+  puts "eco: [dict size $flat_targets] partition inputs under $flat_hold ps of flat hold slack"
 }
 
 # nets that the router left with a violation
@@ -148,7 +166,7 @@ if {[file exists $results/$::env(FLOW_ECO_FROM)_drc.rpt]} {
 }
 puts "eco: [llength $violating] nets with router violations"
 
-if {$setup < $setup_margin || $hold < 0 || $electrical ne "" || [llength $violating] || [llength $leaf_moves] || [llength $partition_pins]} {
+if {$setup < $setup_margin || $hold < 0 || $electrical ne "" || [llength $violating] || [llength $leaf_moves] || [dict size $flat_targets]} {
   set block [ord::get_db_block]
 
   # net pins and places before the repair
@@ -192,31 +210,63 @@ if {$setup < $setup_margin || $hold < 0 || $electrical ne "" || [llength $violat
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 
-  if {$partition_hold} {
+  # Each short input gets HB cells in front of it, the last one sized up from HB1 to HB4 before another is added,
+  # until its view targets are met, as long as its flat setup slack, less what the view lost, keeps
+  # FLOW_ECO_SETUP_MARGIN. A step that breaks that margin is taken back.
+  if {[dict size $flat_targets]} {
+    set hold_sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
     set delayed 0
-    set held {}
-    for {set pass 1} {$pass <= 3} {incr pass} {
-      set pins [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]
-      set inserted 0
-      foreach pin $pins {
-        set name [get_full_name $pin]
-        if {$name in $held} continue
-        set pin_setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-        if {$pin_setup ne "" && $pin_setup < $::env(FLOW_ECO_PARTITION_SETUP_ROOM)} {
-          puts [format "eco: %s keeps its hold slack, its setup slack is %.1f ps" $name $pin_setup]
-          lappend held $name
-          continue
-        }
-        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-          -buffer_name eco_partition_hold_${::env(FLOW_ECO_TO)}_$delayed -net_name eco_partition_hold_net_${::env(FLOW_ECO_TO)}_$delayed
-        incr delayed
-        incr inserted
+    set unmet 0
+    proc flat_estimates {pin target} {
+      set slacks [pin_slacks $pin]
+      set hold inf
+      foreach corner $::corners {
+        if {![dict exists $target $corner]} continue
+        set hold [expr {min($hold, $::flat_hold + [dict get $slacks $corner] - [dict get $target $corner])}]
       }
-      puts "eco: pass $pass, $inserted delay cells in front of partition inputs"
-      if {!$inserted} break
+      return [list $hold [expr {[dict get $target setup] - [dict get $target view_setup] + [dict get $slacks setup]}]]
     }
-    puts [format "eco: %d partition inputs under %s ps of hold slack after the delay cells" \
-      [llength [partition_hold_pins $::env(FLOW_ECO_PARTITION_HOLD)]] $::env(FLOW_ECO_PARTITION_HOLD)]
+    dict for {pin target} $flat_targets {
+      set steps 0
+      set outcome met
+      while 1 {
+        lassign [flat_estimates $pin $target] hold_estimate setup_estimate
+        if {$setup_estimate < $setup_margin} {
+          if {$steps > 0} {
+            if {$step eq "insert"} {
+              remove_buffers [list $cell]
+              incr delayed -1
+            } else {
+              replace_cell $cell [lindex [get_lib_cells */$step] 0]
+            }
+            lassign [flat_estimates $pin $target] hold_estimate setup_estimate
+          }
+          if {$hold_estimate < $flat_hold} { set outcome "held by setup" }
+          break
+        }
+        if {$hold_estimate >= $flat_hold} break
+        if {$steps >= 8} {
+          set outcome "short after $steps steps"
+          break
+        }
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]]
+        set size [lsearch $hold_sizes [get_property $cell ref_name]]
+        if {[string match eco_flat_hold_* [get_full_name $cell]] && $size >= 0 && $size < 3} {
+          set step [lindex $hold_sizes $size]
+          replace_cell $cell [lindex [get_lib_cells */[lindex $hold_sizes [expr {$size + 1}]]] 0]
+        } else {
+          set step insert
+          insert_buffer -buffer_cell [lindex $hold_sizes 0] -net [get_nets -of_objects [get_pins $pin]] -load_pins [list [get_pins $pin]] \
+            -buffer_name eco_flat_hold_${::env(FLOW_ECO_TO)}_$delayed -net_name eco_flat_hold_net_${::env(FLOW_ECO_TO)}_$delayed
+          set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]]
+          incr delayed
+        }
+        incr steps
+      }
+      if {$outcome ne "met"} { incr unmet }
+      puts [format "eco: %s flat hold %.1f ps and setup %.1f ps estimated after %d steps, %s" $pin $hold_estimate $setup_estimate $steps $outcome]
+    }
+    puts "eco: $delayed delay cells in front of partition inputs, $unmet inputs short of $flat_hold ps"
   }
 
   # Endpoints that hold repair leaves behind (RSZ-0064) get a delay cell in front of their pin.

@@ -19,9 +19,12 @@ foreach inst [$block getInsts] {
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 
 # outline
-# Core sizes are kept on a 2.16 um grid, a common multiple of the row height, the site and the M4 pitch.
+# The core is fixed at RTL freeze (the plan, RTL freeze) at 159.84 x 138.24 um, on a 2.16 um grid that is a common
+# multiple of the row height, the site and the M4 pitch. The size that the netlist's area at the starting
+# utilization would give is only printed beside it, so that an ECO or a new synthesis never moves the outline.
 set grid 2.16
-set utilization $::env(FLOW_UTILIZATION)
+set width 159.84
+set height 138.24
 set bank_width 16.72
 set bank_height 42.0
 set lane_channel 10.8
@@ -29,11 +32,16 @@ set port_strip 14.04
 set east_minimum 21.6
 set band_minimum 49.68
 set row_width [expr {4 * $bank_width + 2 * $lane_channel}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {max(sqrt($core_area / 1.15), 2 * $bank_height + $band_minimum)}]
-set height [expr {$grid * ceil($height / $grid)}]
-set width [expr {max($core_area / $height, $port_strip + $row_width + $east_minimum)}]
-set width [expr {$grid * ceil($width / $grid)}]
+set core_area [expr {($cell_area + $macro_area) / $::env(FLOW_UTILIZATION)}]
+set derived_height [expr {max(sqrt($core_area / 1.15), 2 * $bank_height + $band_minimum)}]
+set derived_height [expr {$grid * ceil($derived_height / $grid)}]
+set derived_width [expr {max($core_area / $derived_height, $port_strip + $row_width + $east_minimum)}]
+set derived_width [expr {$grid * ceil($derived_width / $grid)}]
+puts [format "floorplan: core %.2f x %.2f um fixed, %.2f x %.2f um from the netlist at %.0f%% utilization" \
+  $width $height $derived_width $derived_height [expr {100 * $::env(FLOW_UTILIZATION)}]]
+if {$width < $port_strip + $row_width + $east_minimum || $height < 2 * $bank_height + $band_minimum} {
+  error "floorplan: the fixed core does not hold the bank rows and the band between them"
+}
 # The rows start two row heights above the die's edge. M4 tracks sit 12 nm above a multiple of 48 nm, so the die is
 # made 24 nm taller than a whole number of tracks and the pins stay on track when a copy is flipped.
 set side_margin 0.432

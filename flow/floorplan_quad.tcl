@@ -19,21 +19,27 @@ foreach inst [$block getInsts] {
 puts "floorplan: engine [format %.2f $engine_width] x [format %.2f $engine_height] um, quad cells [format %.0f $cell_area] um2"
 
 # outline
-# West strip, two engines with the spine between them, east strip. The spine is at least wide enough for the
-# 268 mesh pins at three M5 tracks each. The channel between the north and south engines is 24 nm over a whole
-# number of M4 tracks, so that the flipped copies keep their pins on track.
+# West strip, two engines with the spine between them, east strip. The die is fixed at RTL freeze (the plan, RTL
+# freeze) at 376.704 x 284.04 um, with a spine of 43.2 um, at least wide enough for the 268 mesh pins at three M5
+# tracks each. The channel between the north and south engines is 24 nm over a whole number of M4 tracks, so that
+# the flipped copies keep their pins on track. The spine that the netlist's area at the starting utilization would
+# give is only printed beside it.
+set width 376.704
+set height 284.04
 set strip 6.048
 set channel 4.344
+set spine_width 43.2
 set side_margin 0.432
 set bottom_margin 0.54
 set engine_y [expr {0.048 * ceil($bottom_margin / 0.048)}]
-set height [expr {$engine_y + 2 * $engine_height + $channel + 0.54}]
 set free_height [expr {$height - 2 * $engine_height}]
-set spine_minimum 43.2
-set spine_width [expr {($cell_area / $::env(FLOW_UTILIZATION) - 2 * $strip * $height - $free_height * 2 * $engine_width) / $height}]
-set spine_width [expr {2.16 * ceil(max($spine_minimum, $spine_width) / 2.16)}]
-set width [expr {2 * $strip + 2 * $engine_width + $spine_width}]
-set height [expr {0.27 * ceil($height / 0.27)}]
+set derived_spine [expr {($cell_area / $::env(FLOW_UTILIZATION) - 2 * $strip * $height - $free_height * 2 * $engine_width) / $height}]
+puts [format "floorplan: spine %.2f um fixed, %.2f um from the netlist at %.0f%% utilization" \
+  $spine_width $derived_spine [expr {100 * $::env(FLOW_UTILIZATION)}]]
+set stacked [expr {$engine_y + 2 * $engine_height + $channel + 0.54}]
+if {abs(2 * $strip + 2 * $engine_width + $spine_width - $width) > 0.001 || $stacked > $height || $height - $stacked > 0.27} {
+  error "floorplan: engines of [format %.3f $engine_width] x [format %.3f $engine_height] um do not fill the fixed die"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $side_margin $bottom_margin [expr {$width - $side_margin}] [expr {$height - 0.27}]]

@@ -67,6 +67,12 @@ mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 # The spine column carries the engines' links and the switch's wiring upright, and with the engine's share held
 # back on M3, M5 and M7 it overflowed by 28 at its centre, so the quad holds back less there.
 mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.25 M5 0.1 M6 0.2 M7 0.1
+# The long configuration and scan nets from the spine's south end to the north engines (190 um on a BUFx3 from the
+# placer) and the scan enable's nets in the spine (up to 88 loads) reached 292 ps after extraction in the fourth
+# pass. Nets with 100 ps of setup slack are held to 150 ps, the last index but one of the kit's tables, at the
+# repair stage (flow/repair.tcl, repeaters on nets with room).
+mte_quad_REPAIR_MAX_SLEW := 150
+mte_quad_REPAIR_SLEW_ROOM := 100
 mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 # Flat timing read the hold of the quad's inputs into the engines up to 14 ps worse than the quad's own
 # analysis, whose port budgets follow the mean arrival of the spine's flops alone, so the quad keeps more.
@@ -77,14 +83,30 @@ mte_quad_ECO_HOLD_MARGIN := 15
 # that round still had 335 violations after 17 iterations and 90 minutes (runs, Quad third pass); the routed quad was
 # at +1.9 ps setup at SS before that round, and 44 pins, the engines' scan and configuration inputs, were over 320 ps.
 mte_quad_ECO_MAX_SLEW := 300
-# The engine's timing views carry no on-chip variation and a lumped input load, and flat timing read hold at the
-# engines' inputs up to 25 ps worse than the quad's own analysis in the third pass, and 50.6 ps worse behind a
-# delay cell in the fourth (runs, Quad fourth pass), so the ECO rounds hold those inputs to 60 ps where their setup
-# slack keeps 80 ps (flow/eco.tcl, hold at the partitions' inputs).
-mte_quad_ECO_PARTITION_HOLD := 60
-mte_quad_ECO_PARTITION_SETUP_ROOM := 80
+# The engine's timing views carry no on-chip variation and a lumped input load, so the ECO rounds take the hold
+# of the engines' inputs from flat timing of the round's database (flow/flat_inputs.tcl) and hold each input to
+# 5 ps of flat slack where its flat setup slack allows (flow/eco.tcl, hold at the partitions' inputs).
+mte_quad_ECO_FLAT_HOLD := 5
 # Sign-off's port timing follows a register that its own extraction picks, 4.4 ps off the flow's on the fourth pass.
 mte_quad_ECO_SETUP_MARGIN := 10
+
+# flat timing of the engines' inputs
+# Before each of the quad's ECO rounds, the round's database is joined with the routed engine in every copy and
+# timed flat, as the flat check does, and the engine inputs within FLOW_FLAT_BOUND of hold slack are listed.
+flat_table = $(if $($(1)_ECO_FLAT_HOLD),$(FLOW_BUILD)/$(1)/$(2)_flat.tsv)
+FLOW_FLAT_BOUND := 30
+FLOW_FLAT_SOURCES := flow/flat_inputs.tcl scripts/flat_load.tcl scripts/merge_spef.py scripts/write_netlist.tcl constraints/mte_quad.sdc
+$(FLOW_BUILD)/mte_quad/%_flat.tsv: $(FLOW_BUILD)/mte_quad/%_ss.spef $(FLOW_BUILD)/mte_engine/6_final.v $(FLOW_BUILD)/mte_engine/6_final_ss.spef \
+  $(call content,$(FLOW_FLAT_SOURCES))
+	@mkdir -p $(@D)/$*_flat
+	CHECK_DATABASE=$(@D)/$*.odb CHECK_NETLIST=$(@D)/$*_flat/mte_quad.v $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(@D)/$*_flat/netlist.log -exit scripts/write_netlist.tcl > /dev/null
+	env CHECK_NAME=flat-inputs-$* SIGNOFF_MODE=func CHECK_WORK=$(@D)/$*_flat FLOW_FLAT_BOUND=$(FLOW_FLAT_BOUND) FLOW_FLAT_TABLE=$@ \
+	  CHECK_QUAD_NETLIST=$(@D)/$*_flat/mte_quad.v CHECK_ENGINE_NETLIST=$(FLOW_BUILD)/mte_engine/6_final.v \
+	  CHECK_QUAD_SPEF_SS=$(@D)/$*_ss.spef CHECK_ENGINE_SPEF_SS=$(FLOW_BUILD)/mte_engine/6_final_ss.spef \
+	  CHECK_QUAD_SPEF_FF=$(@D)/$*_ff.spef CHECK_ENGINE_SPEF_FF=$(FLOW_BUILD)/mte_engine/6_final_ff.spef \
+	  sta -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/flat_inputs.tcl > $(@D)/$*_flat/flat.log 2>&1 \
+	  || (tail -5 $(@D)/$*_flat/flat.log; false)
 
 # One stage is one OpenROAD run that reads the previous stage's database and writes its own, so that any
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
@@ -96,8 +118,8 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
-  FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
-  FLOW_ECO_PARTITION_HOLD=$$($(1)_ECO_PARTITION_HOLD) FLOW_ECO_PARTITION_SETUP_ROOM=$$($(1)_ECO_PARTITION_SETUP_ROOM) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
+  FLOW_REPAIR_MAX_SLEW=$$($(1)_REPAIR_MAX_SLEW) FLOW_REPAIR_SLEW_ROOM=$$($(1)_REPAIR_SLEW_ROOM) FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
+  FLOW_ECO_FLAT_HOLD=$$($(1)_ECO_FLAT_HOLD) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
@@ -122,12 +144,12 @@ $(FLOW_BUILD)/$(1)/9_grt.odb: $(FLOW_BUILD)/$(1)/8_cts.odb $$(call content,flow/
 $(FLOW_BUILD)/$(1)/10_route.odb: $(FLOW_BUILD)/$(1)/9_grt.odb $$(call content,flow/route.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route.log -exit flow/route.tcl
 # two ECO rounds, the second from the first one's extracted parasitics
-$(FLOW_BUILD)/$(1)/10_eco_grt.odb: $(FLOW_BUILD)/$(1)/10_route_ss.spef $$(call content,flow/eco.tcl)
-	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco.log -exit flow/eco.tcl
+$(FLOW_BUILD)/$(1)/10_eco_grt.odb: $(FLOW_BUILD)/$(1)/10_route_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_route)
+	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_route) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco.log -exit flow/eco.tcl
 $(FLOW_BUILD)/$(1)/10_eco.odb: $(FLOW_BUILD)/$(1)/10_eco_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco OPENROAD=$(OPENROAD) flow/eco_route.sh
-$(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call content,flow/eco.tcl)
-	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
+$(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_eco)
+	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
 $(FLOW_BUILD)/$(1)/10_eco2.odb: $(FLOW_BUILD)/$(1)/10_eco2_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
 $(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/10_eco2.odb $$(call content,flow/final.tcl)
@@ -183,10 +205,10 @@ redo-$(1)-route:
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route.log -exit flow/route.tcl
 	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_route_extract.log -exit flow/extract.tcl
 redo-$(1)-eco:
-	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
+	$$($(1)_ENV) FLOW_ECO_FROM=10_route FLOW_ECO_TO=10_eco FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_route) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco.log -exit flow/eco.tcl
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco OPENROAD=$(OPENROAD) flow/eco_route.sh
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco FLOW_REPORT=10_eco $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco_extract.log -exit flow/extract.tcl
-	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco2.log -exit flow/eco.tcl
+	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco) $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/10_eco2.log -exit flow/eco.tcl
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
 redo-$(1)-gds:
 	$$($(1)_ENV) $(KLAYOUT) -zz -rd design=$(1) -rd engine_views=$(FLOW_ENGINE_VIEWS) \
