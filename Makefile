@@ -5,10 +5,15 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BUILD ?= build/signoff
+# SIGNOFF_RECORD=--record makes the whole runs of make signoff write their figures into runs/signoff.csv.
+SIGNOFF_RECORD ?=
 
 include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/pins.mk
+include mk/power.mk
+include mk/cells.mk
 
 .PHONY: all test function early signoff
 
@@ -39,14 +44,14 @@ SIGNOFF_SOURCES := $(filter-out signoff/pending,$(wildcard rtl/* tb/* models/* c
 $(SIGNOFF_BUILD)/run/mte_engine/report.json: $(call content,$(SIGNOFF_SOURCES)) $(FLOW_BUILD)/mte_engine/1_synth.v \
   $(FLOW_BUILD)/mte_engine/6_final.odb $(FLOW_BUILD)/mte_engine/6_final.gds
 	rm -f $@
-	-$(SIGNOFF) run signoff/mte_engine.toml -j $(SIGNOFF_JOBS) --out $(@D)
+	-$(SIGNOFF) run signoff/mte_engine.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(@D)
 	test -f $@
 
 $(SIGNOFF_BUILD)/run/mte_quad/report.json: $(call content,$(SIGNOFF_SOURCES)) $(FLOW_BUILD)/mte_quad/1_synth.v \
   $(FLOW_BUILD)/mte_quad/6_final.odb $(FLOW_BUILD)/mte_quad/6_final.gds $(mte_quad_VIEWS) \
   $(SIGNOFF_BUILD)/run/mte_engine/report.json
 	rm -f $@
-	-$(SIGNOFF) run signoff/mte_quad.toml -D engine_run=$(SIGNOFF_BUILD)/run/mte_engine -j $(SIGNOFF_JOBS) --out $(@D)
+	-$(SIGNOFF) run signoff/mte_quad.toml -D engine_run=$(SIGNOFF_BUILD)/run/mte_engine $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(@D)
 	test -f $@
 
 signoff: mte_engine-gds mte_engine-views mte_quad-gds mte_quad-views \

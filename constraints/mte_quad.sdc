@@ -64,7 +64,7 @@ set_load 10 [all_outputs]
 set_load 20 [get_ports -filter "direction == output" mesh_*]
 
 # scan ports by domain
-# Bit 44 carries the reg_clk chain and every other bit a clk chain.
+# Bit 56 carries the reg_clk chain and every other bit a clk chain.
 set scan_inputs {}
 set scan_outputs {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {

@@ -268,17 +268,104 @@ its rail, the VSS rows 9.2 above the core's lower edge and the VDD rows 20
 above them. The power stage writes each bump's feed points, on the M9
 strap under the pad, to ``bumps.tsv`` in the quad's build folder.
 
-The static drop analysis of sign-off gives each engine copy's whole current
-to the middle of each of its M6 supply straps, on the copy's centre line.
-With M8 at a pitch of 40 and no M7 strap on that line it read 4.8% there;
-the M8 pitch of 5 and the M7 pair over the centre line bring it to 1.2%
-(runs, Quad fourth pass). M8 carries no signals.
+Each engine copy has 32 VDD and 32 VSS supply pins, the M6 straps of its
+own grid, 0.288 wide and 159.84 long, so that 0.432 of the engine's width
+stays free at either end. Every quad M7 strap that crosses a copy lands on
+each M6 pin of its own net through a V6 array of 28 cuts (4 by 7). Over
+each copy, 15 straps of each rail at the 10.8 pitch and the rail's centre
+strap cross the pins, so every M6 pin of every copy has 16 connections,
+512 for each rail of a copy. Each of these M7 straps meets the 28 M8 straps
+of its rail over the copy with a V7 array of 147 cuts, and M8 reaches M9 at
+every crossing with a V8 array of 196 cuts. The final database of the
+quad's fourth pass holds these connections on all four copies. The table
+gives the spacing of the connections along a pin and the length of pin
+beyond the last connection at the west and the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copies
+     - rail
+     - spacing along a pin
+     - pin beyond the last connection
+   * - ``u_engine0`` (N), ``u_engine2`` (FS)
+     - VDD
+     - 10.8, and 2.536 and 8.264 beside the centre strap
+     - 1.512 and 7.128
+   * - ``u_engine0`` (N), ``u_engine2`` (FS)
+     - VSS
+     - 10.8, and 1.92 and 8.88 beside the centre strap
+     - 6.912 and 1.728
+   * - ``u_engine1`` (FN), ``u_engine3`` (S)
+     - VDD
+     - 10.8, and 1.24 and 9.56 beside the centre strap
+     - 2.808 and 5.832
+   * - ``u_engine1`` (FN), ``u_engine3`` (S)
+     - VSS
+     - 10.8, and 3.216 and 7.584 beside the centre strap
+     - 8.208 and 0.432
+
+The static drop analysis of sign-off gives a hardened block's power to one
+node for each of its supply pins, at the pin's connection nearest to the
+copy's centre, so that a copy's whole current enters the quad's grid at
+the centre M7 pair. With M8 at a pitch of 40 and no M7 strap on that line
+it read 4.8% there, and the M8 pitch of 5 and the M7 pair over the centre
+line bring it to 1.2% (runs, Quad fourth pass). M8 carries no signals.
+
+The level-drop check (``check-level-drop``) analyses the same grid with
+each copy's current spread over its M6 pins. It runs OpenROAD's grid
+solver on the routed quad, with the bump feed points as the only sources
+and the kit's resistances: the RC settings for M1 to M7 and the vias, and
+the extraction rules for M8 and M9. Each pin is cut midway between its
+connections and again into pieces of at most 1.08. A piece draws the power
+of the engine cells beside it that lie nearer to its pin than to the
+rail's neighbouring pins, scaled to the engine's sign-off power of 55.23 mW
+at TT, and the quad's own cells draw their sign-off power. The check adds
+the engine's own sign-off drop on each rail and fails above 2%. On the
+final database of the quad's fourth pass, with the engine's fifth-pass
+sign-off run, it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - VDD
+     - VSS
+   * - quad, on the pins of ``u_engine0`` (N)
+     - 1.15%
+     - 1.10%
+   * - quad, on the pins of ``u_engine1`` (FN)
+     - 1.13%
+     - 1.12%
+   * - quad, on the pins of ``u_engine2`` (FS)
+     - 0.91%
+     - 1.30%
+   * - quad, on the pins of ``u_engine3`` (S)
+     - 0.90%
+     - 1.31%
+   * - engine, its own sign-off
+     - 0.38%
+     - 0.34%
+   * - sum, with the worst copy
+     - 1.53%
+     - 1.65%
+
+The worst points lie over the descriptor ring halves, 24 to 43 from each
+copy's outer edge, where the two halves draw 6.17 mW each over 8.36 by
+33.6, about nine times the engine's mean density. Spread in proportion to
+pin length alone, the same analysis reads 0.60% on VDD and 0.67% on VSS.
+The lumped analysis is therefore no upper bound on the quad's drop. On VSS
+it reads 1.00% against 1.31% spread, although it takes higher resistances
+for M8 and M9, because the copies' centre lines lie within 3.3 of a VSS M9
+strap.
 
 Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and
 M9 a cut pitch of 0.114, since the grid generator's default via arrays
-break the deck's cut spacing there. The kit gives M8 and M9 no
-resistance, and the flow sets them to the extraction rules' 8.4 and
-8.9 mohm per square for its own drop analysis.
+break the deck's cut spacing there. The kit's RC settings give M8 and M9
+no resistance, and the flow sets them to the extraction rules' 8.4 and
+8.9 ohm per um at their minimum width of 0.04 (0.34 and 0.36 ohm per
+square) for its own drop analysis. Sign-off takes 0.40 ohm per square, the
+value of M7, for both.
 
 Each M2 rail reaches M5 through one stack of cuts of about 46 ohm at
 every strap it crosses, so the engine's M5 straps stand 2.16 apart, half
@@ -333,45 +420,159 @@ One set of engine budgets holds for all four copies, because each copy
 meets the quad at the same distances: the core port pins face a strip of
 the same width, the spine pins abut the spine, and the four clock pins are
 balanced. Each budget is the delay outside the engine, counted from the
-mean clock arrival at the engine's registers. Minimum delays are 0 at both
+mean clock arrival at the engine's registers. A path between registers
+has the 889 ps period less the 25 ps setup uncertainty, 864 ps, and the
+engine keeps what its budget leaves of it. Minimum delays are 0 at both
 levels, so each level closes hold at its own registers against the mean
-arrival.
+arrival, and hold across the boundary is seen only in flat timing. The
+engine's constraints and its sign-off configuration carry the same
+budgets.
+
+The quad's own port budgets, 355 ps for the core ports, 445 ps for the
+mesh port and 2.5 ns on ``reg_clk`` for the register port, count from the
+quad's mean clock arrival in the same way. Only the budgets of the core
+ports and of the engines' scan chains reach an engine. The mesh port ends
+at the spine's mesh registers, with
+the same split of the period in halves as the spine links, and the
+register port ends at its synchronizers.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - ``func`` max (ps)
+     - ``func`` min (ps)
+     - path outside the engine and the quad's share
      - left inside the engine (ps)
-     - derivation
-   * - ``core_*``
+     - flat slack, setup SS / hold SS / hold FF (ps)
+   * - ``core_*`` inputs
      - 425
+     - 0
+     - from the tile's register through the quad's core port, with
+       355 ps outside the quad, 40 ps for the port buffer and the strip,
+       and 30 ps for the offset between the quad's and the engine's mean
+       clock arrival
      - 439
-     - the quad's 355 ps, plus 40 ps for the port buffer and the strip,
-       plus 30 ps for the offset between the engine's and the quad's
-       mean clock arrival
-   * - ``spine_*``
+     - | ``u_engine0`` +52.2 / +51.8 / +7.8
+       | ``u_engine1`` +27.6 / +37.9 / -5.0
+       | ``u_engine2`` +24.3 / +53.4 / +9.3
+       | ``u_engine3`` +50.6 / +24.8 / -5.2
+   * - ``core_*`` outputs
+     - 425
+     - 0
+     - the same three parts in the other direction, to the tile's
+       register
+     - 439
+     - | ``u_engine0`` +288.2 / +131.7 / +69.9
+       | ``u_engine1`` +273.9 / +144.0 / +81.3
+       | ``u_engine2`` +289.8 / +130.0 / +68.3
+       | ``u_engine3`` +289.5 / +130.3 / +68.8
+   * - ``spine_*`` inputs
      - 445
+     - 0
+     - from the spine's output register or its input buffer's credit
+       register, half the period for that register and its wire
      - 419
-     - half the period, and the other half covers the spine's wire to
-       its link or output register and that register's setup
-   * - ``cfg_*``, ``rst_n``
+     - | ``u_engine0`` +374.8 / +141.0 / +48.8
+       | ``u_engine1`` +394.4 / +140.5 / +43.7
+       | ``u_engine2`` +371.0 / +151.5 / +54.8
+       | ``u_engine3`` +361.4 / +137.8 / +47.4
+   * - ``spine_*`` outputs
+     - 445
+     - 0
+     - to the spine's link register (``spine_tx_*``) or its output's
+       credit counter (``spine_rx_credit``), half the period for the
+       wire and that register's setup
+     - 419
+     - | ``u_engine0`` +497.9 / +83.1 / +50.0
+       | ``u_engine1`` +485.9 / +87.2 / +44.8
+       | ``u_engine2`` +499.7 / +62.1 / +29.9
+       | ``u_engine3`` +496.3 / +62.7 / +24.0
+   * - ``u_engine0`` to ``u_engine3``
+     - 445 at each end
+     - 0
+     - no path runs from one copy to another, and a flit from the
+       north-west copy to the south-east one takes three: engine 0's
+       output register to spine input 0's link register, input 0's
+       buffer to output 3's register, and that register to engine 3's
+       input register
+     - 419 at each end
+     - | engine 0 to input 0 +503.2 / +83.1 / +50.0
+       | input 0 to output 3 +17.6 / +151.7 / +55.5
+       | output 3 to engine 3 +361.4 / +137.8 / +47.4
+   * - ``cfg_*`` inputs
      - 600
+     - 0
+     - from the register port's ``clk`` registers at the south end of
+       the spine, about 280 from the north copies' pins, so 600 ps leaves
+       that wire about 550 ps
      - 264
-     - the register port and reset synchronizer stand at the south end
-       of the spine and the north copies' pins at the north end, about
-       280 away, and 600 ps leaves that wire about 550 ps
-   * - ``scan_in``, ``scan_out``
+     - | ``u_engine0`` +270.6 / +219.1 / +86.2
+       | ``u_engine1`` +283.2 / +204.9 / +73.3
+       | ``u_engine2`` +398.0 / +175.0 / +65.4
+       | ``u_engine3`` +398.3 / +173.5 / +63.5
+   * - ``cfg_*`` outputs
      - 600
+     - 0
+     - to the register port's read data register over the same distance
      - 264
-     - the scan pins stand beside the configuration port, and the quad
-       gives its own scan ports 355 ps in ``func``
+     - | ``u_engine0`` +284.3 / +236.8 / +128.6
+       | ``u_engine1`` +214.1 / +223.2 / +130.6
+       | ``u_engine2`` +387.7 / +81.7 / +36.2
+       | ``u_engine3`` +389.7 / +82.3 / +36.7
+   * - ``rst_n``
+     - 600
+     - 0
+     - from the quad's reset synchronizer beside the register port to the
+       engine's reset register, over the same distance
+     - 264
+     - | ``u_engine0`` +279.4 / +408.3 / +197.5
+       | ``u_engine1`` +320.2 / +368.8 / +176.1
+       | ``u_engine2`` +306.4 / +377.5 / +166.0
+       | ``u_engine3`` +306.7 / +377.2 / +165.6
+   * - ``scan_in``
+     - 600
+     - 0
+     - from the quad's ``scan_in`` port on the south edge, with 355 ps
+       outside the quad, which leaves 245 ps for the quad's buffers and
+       wire to the pins beside the configuration port
+     - 264
+     - | ``u_engine0`` +73.6 / +222.4 / +103.2
+       | ``u_engine1`` +93.6 / +201.1 / +86.6
+       | ``u_engine2`` +112.9 / +188.4 / +75.6
+       | ``u_engine3`` +127.0 / +175.0 / +69.6
+   * - ``scan_out``
+     - 600
+     - 0
+     - the same parts in the other direction, to the quad's ``scan_out``
+       port
+     - 264
+     - | ``u_engine0`` +83.7 / +263.8 / +141.6
+       | ``u_engine1`` +123.7 / +269.0 / +150.9
+       | ``u_engine2`` +218.7 / +132.6 / +66.5
+       | ``u_engine3`` +216.9 / +134.3 / +67.6
+
+The flat column gives the worst slack in ps of any path through a port of
+the group, in ``func``. Its figures come from OpenSTA sessions on the quad's
+netlist with the engine's netlist for every copy and the joined
+parasitics of the quad's fourth pass and the engine's fifth pass (runs,
+Quad fourth pass), one session with SS alone and one with FF alone, and
+will be replaced by the closing run's. For ``rst_n`` the checks are
+recovery and removal at the engine's reset register. Only chain 0 of each
+engine is timed at its ``scan_in`` in ``func``, because the other chains
+begin at a scan multiplexer that the constant ``scan_en`` closes.
+
+The two misses are the open flat hold of the core inputs,
+``core_rsp_ready`` into ``u_engine1`` and ``core_req_valid`` into
+``u_engine3``. The port delays count from the clock arrival of one
+register near the mean, and the session with FF alone takes a register
+1.4 ps later than the flat check, which loads SS and FF, so the check
+reads -6.6 ps there.
 
 In ``shift`` every engine port has 5,000 ps, the quad's 4,000 ps plus
-1,000 ps for the quad's wiring to the engine. The time left inside the
-engine is the period less the budget and the 25 ps setup uncertainty. The
-engine's port paths are single wires, because every port is registered,
-so even the 264 ps of the configuration port leave a wide margin.
+1,000 ps for the quad's wiring to the engine. The engine's port paths are
+single wires, because every port is registered, so even the 264 ps of the
+configuration port leave a wide margin.
 
 Scan chains
 -----------
@@ -417,19 +618,28 @@ output and removes the tie.
      - bits 44 to 55
    * - ``mte_quad``
      - ``reg_clk``
-     - bit 44
+     - bit 56
 
 Sizes and margins
 -----------------
 
-The engine's core area is the synthesized cell and macro area over the
-53% utilization, on a 2.16 grid, which is a common multiple of the row
-height (0.27), the site (0.054) and the M4 pitch (0.048). Its height is
-the larger of the area's square root at an aspect ratio of 1.15 and the
-two bank rows (2 x 42.0) plus the band's minimum of 49.68, which holds the
-42.0 high queue with room for its pins' wires. Its width is the larger of
-the area over the height and the core port strip, the bank rows and a
-logic region of at least 21.6.
+The outline of both levels was fixed at RTL freeze and the floorplan
+scripts place it as fixed numbers. The engine's die is 160.704 x 139.272
+(core 159.84 x 138.24 at an origin of 0.432, 0.54) and the quad's die is
+376.704 x 284.04 (core from 0.432, 0.54 to 376.272, 283.77), within the
+specification's die areas of 22,382 and 107,000 um2.
+
+The engine's core was derived once from the synthesized cell and macro
+area over the 53% utilization, on a 2.16 grid, which is a common multiple
+of the row height (0.27), the site (0.054) and the M4 pitch (0.048). Its
+height is the larger of the area's square root at an aspect ratio of 1.15
+and the two bank rows (2 x 42.0) plus the band's minimum of 49.68, which
+holds the 42.0 high queue with room for its pins' wires. Its width is the
+larger of the area over the height and the core port strip, the bank rows
+and a logic region of at least 21.6. The floorplan step still prints the
+size that this derivation gives from its netlist beside the fixed one, and
+stops if the fixed core cannot hold the bank rows and the band. On the
+frozen netlist both are 159.84 x 138.24.
 
 .. list-table::
    :header-rows: 1
@@ -470,11 +680,12 @@ the 48 nm grid.
 For the quad, the strips are 6.048 wide (112 sites), the channel between
 the north and south engines is 4.344 (again 24 nm over a whole number of
 M4 tracks, so both rows of copies have their origins on the 48 nm grid),
-and the spine is at least 43.2 wide, enough for the 268 mesh pins at
-0.144 each (38.6) with margin at both ends. The spine is wider than that
-only when the quad's cells would fill more than 40% of the area outside
-the engines. With the engine at 158.544 x 139.272 the quad is about
-372.4 x 284.0.
+and the spine is 43.2 wide, enough for the 268 mesh pins at 0.144 each
+(38.6) with margin at both ends. The quad's cells fill far less than 40%
+of the area outside the engines (the derivation would give a spine of
+17.1), so the mesh pins set the spine's width. The floorplan step stops if
+the engine abstract does not fill the fixed die with these strips,
+spine and channel.
 
 Floorplan check
 ---------------

@@ -69,20 +69,21 @@ mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 mte_quad_LAYER_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.25 M5 0.1 M6 0.2 M7 0.1
 # The long configuration and scan nets from the spine's south end to the north engines (190 um on a BUFx3 from the
 # placer) and the scan enable's nets in the spine (up to 88 loads) reached 292 ps after extraction in the fourth
-# pass. Nets with 100 ps of setup slack are held to 150 ps, the last index but one of the kit's tables, at the
-# repair stage (flow/repair.tcl, repeaters on nets with room).
+# pass, and 517 ps in the global route's estimate. Nets with 50 ps of setup slack are held to 150 ps, the last index
+# but one of the kit's tables, at the repair stage (flow/repair.tcl, repeaters on nets with room): 1,725 buffers on
+# 1,069 nets, and 276 ps at global route with setup still met (runs, Quad fifth pass).
 mte_quad_REPAIR_MAX_SLEW := 150
-mte_quad_REPAIR_SLEW_ROOM := 100
+mte_quad_REPAIR_SLEW_ROOM := 50
 mte_quad_GDS := $(FLOW_ENGINE_VIEWS)/6_final.gds
 # Flat timing read the hold of the quad's inputs into the engines up to 14 ps worse than the quad's own
 # analysis, whose port budgets follow the mean arrival of the spine's flops alone, so the quad keeps more.
 mte_quad_HOLD_MARGIN := 15
 mte_quad_ECO_HOLD_MARGIN := 15
-# The ECO rounds hold the quad's slews to 300 ps, 20 ps inside the kit's 320 ps. A bound of 150 ps, set from the
-# second pass's select nets, put 1,501 buffers on 830 nets in the third pass's first round, and the detailed route of
-# that round still had 335 violations after 17 iterations and 90 minutes (runs, Quad third pass); the routed quad was
-# at +1.9 ps setup at SS before that round, and 44 pins, the engines' scan and configuration inputs, were over 320 ps.
-mte_quad_ECO_MAX_SLEW := 300
+# The ECO rounds hold the quad's slews to 250 ps. With the repair stage's repeaters, only nets that placement kept at
+# the kit's bound for lack of setup room still pass 250 ps, a few dozen of them at global route, so the ECO's
+# buffers stay few. A bound of 150 ps in the ECO, with no repeaters at placement, put 1,501 buffers on 830 nets in
+# the third pass and did not route in 90 minutes (runs, Quad third pass).
+mte_quad_ECO_MAX_SLEW := 250
 # The engine's timing views carry no on-chip variation and a lumped input load, so the ECO rounds take the hold
 # of the engines' inputs from flat timing of the round's database (flow/flat_inputs.tcl) and hold each input to
 # 5 ps of flat slack where its flat setup slack allows (flow/eco.tcl, hold at the partitions' inputs).
