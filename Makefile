@@ -14,6 +14,7 @@ include mk/checks.mk
 include mk/pins.mk
 include mk/power.mk
 include mk/cells.mk
+include mk/handoff.mk
 
 .PHONY: all test function early signoff
 

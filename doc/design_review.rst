@@ -110,7 +110,9 @@ First review
      - medium
      - Split of 0.4% engine and 1.6% quad, bumps at 40 um per rail with
        feed points under each pad.
-     - sign-off ``ir`` at both levels, not run yet
+     - sign-off ``ir`` at both levels; ``make check-level-drop``, the
+       quad's drop at the engines' M6 pins with each engine's current
+       spread over them, plus the engine's own
 
 The kit's simulation model of ``fakeregfile_128x64`` has a single
 address port while its LEF and Liberty are two-port. The project uses its
@@ -174,6 +176,40 @@ Second review
      - The crossing's address and data registers have no reset and load
        only while the request and the returned acknowledge are both low.
      - ``test=reset_reg``
+
+Layout findings
+---------------
+
+These came from the routed layouts and changed how the hierarchy is
+closed, not the plan's units or budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The engine's timing views carry no on-chip variation and lump each
+       input's load, so the quad's own analysis read hold at
+       ``core_req_valid`` and ``core_rsp_ready`` 14.5 ps or more while
+       flat timing read -6.6 ps at FF.
+     - high
+     - The quad is closed on flat timing: its ECO rounds take each engine
+       input's hold target from flat timing of the round's own database.
+     - ``make check-flat``
+   * - L2
+     - Sign-off's drop analysis gives each engine copy's whole current to
+       the V6 stacks at its centre line, which reads the quad's VSS drop
+       lower (1.00%) than with the current where the engine's cells draw
+       it (1.31%).
+     - medium
+     - The quad's share is judged at the engines' M6 pins with the
+       current spread over them, plus the engine's own drop.
+     - ``make check-level-drop``
 
 Model checking
 --------------

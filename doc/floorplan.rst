@@ -687,6 +687,70 @@ of the area outside the engines (the derivation would give a spine of
 the engine abstract does not fill the fixed die with these strips,
 spine and channel.
 
+Pin order
+---------
+
+The pin order files list where every signal pin of both levels lies, so
+that the four engine copies can be matched to the spine. ``make
+pin-order`` writes them from the routed engine and the routed quad into
+``build/checks/pins``. Each is a tab-separated table with a header line.
+Positions are pin centres in micrometres to 1 nm. The offset is measured
+from the south end of a west or east edge and from the west end of a
+north or south edge, and the order numbers the pins along each edge in
+that direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mte_engine_pins.tsv``
+     - every engine pin in the engine's own N frame, with its edge,
+       order, direction, layer and offset
+   * - ``mte_quad_pins.tsv``
+     - every quad pin, in the same columns
+   * - ``mte_quad_copies.tsv``
+     - every pin of the four copies in quad coordinates, with the copy's
+       orientation and outline and the net that the pin meets. For a
+       spine link it also gives the nets from the pin through any
+       buffers to the spine, and the spine cell pins at their end
+
+``make check-pins`` writes the files again and holds them to the rules
+below. It fails on any miss, and on a file that is missing, empty or
+cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - engine pins
+     - on M4, ``core_*`` on the west edge, and on the east edge from
+       south to north ``spine_*``, ``clk``, then ``cfg_*``, ``rst_n``
+       and ``scan_*``, each group in the order of the names
+   * - copies
+     - ``u_engine0`` to ``u_engine3`` in N, FN, FS and S. Every pin lies
+       within 1 nm of its N-frame position in ``u_engine0``, mirrored
+       about the spine's centre line for the east copies and about the
+       line midway between the engine rows for the south copies, on the
+       same layer
+   * - spine links
+     - the net that a copy's link pin meets, or the net it reaches
+       through the flow's buffers, carries the name of that copy's spine
+       port and bit (``u_engineK/spine_tx_flit[i]`` to bit i of port K),
+       and it ends on spine cells
+   * - quad pins
+     - sides and layers as in the quad pin table, each core port pin at
+       the height of its copy's pin, the mesh and south rows inside the
+       spine and 0.144 apart, and ``clk`` within one track of the spine's
+       centre line
+
+The case ``tests/cases/pins_swapped`` is the engine abstract with
+``spine_tx_flit[12]`` and ``spine_tx_flit[13]`` swapped, and
+``check-pins-case`` requires the check to fail on it with 10 misses: the
+two pins out of name order on the engine's east edge, and the same two
+pins 0.240 off their mirrored positions in each of the four copies.
+
 Floorplan check
 ---------------
 

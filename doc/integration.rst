@@ -532,6 +532,49 @@ copy of the engine's for every copy, one file per corner.
      - +5.6
      - Engine fifth pass, sign-off
 
+Flat timing is run by ``make flat-reports`` (``scripts/flat_reports.tcl``
+in OpenSTA, once in each mode with the SS and FF corners loaded, about
+eight minutes a mode) and by the flat check of the project checks, which
+judges the slack. The script reads its inputs from the environment, so
+the hand-off folder can be timed the same way::
+
+  env CHECK_NAME=flat-func SIGNOFF_MODE=func CHECK_CORNERS="ss ff" CHECK_WORK=flat-func \
+    CHECK_QUAD_NETLIST=build/handoff/mte_quad/mte_quad.v \
+    CHECK_ENGINE_NETLIST=build/handoff/mte_engine/mte_engine.v \
+    CHECK_QUAD_SPEF_SS=build/handoff/mte_quad/mte_quad_ss.spef \
+    CHECK_QUAD_SPEF_FF=build/handoff/mte_quad/mte_quad_ff.spef \
+    CHECK_ENGINE_SPEF_SS=build/handoff/mte_engine/mte_engine_ss.spef \
+    CHECK_ENGINE_SPEF_FF=build/handoff/mte_engine/mte_engine_ff.spef \
+    sta -no_init -no_splash -threads 2 -exit scripts/flat_reports.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - contents
+   * - ``worst.rpt``
+     - the 20 worst endpoints of each path group and the worst path
+   * - ``diagonal.rpt``
+     - ``u_engine0`` (north-west) to ``u_engine3`` (south-east) and back,
+       in three stages, since the spine registers a flit at its input and
+       at its output: the copy's spine outputs into the spine input's
+       registers, those registers to the output registers that drive the
+       far copy, and those into the far copy's spine inputs
+   * - ``core_ports.rpt``
+     - from the ``coreN_*`` input ports into ``u_engineN``, and from
+       ``u_engineN`` to the ``coreN_*`` output ports
+   * - ``copies.rpt``
+     - the worst slack of the paths through each copy's ``core_*``,
+       ``spine_*``, ``cfg_*`` with ``rst_n``, and ``scan_in`` and
+       ``scan_out`` pins, in and out
+
+The port budgets of both levels count from the mean clock arrival at the
+level's registers, and each delay names the clock pin of the register
+nearest that mean as its reference pin. With the SS and FF corners loaded
+together, as in the flat check, that register can differ from the one of
+a single-corner run, which moved the flat hold at FF by 1.4 ps on the
+fourth pass.
+
 The engine's port budgets, the quad's share of each path and the flat
 slack of every port group in each copy are given in the Abadan-MTE
 floorplan manual (Engine port budgets).

@@ -107,7 +107,7 @@ check-flat-placed: check-placed-netlists
 
 # bad inputs under tests/cases, each of which its check must fail
 check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case check-flat-annotation-case \
-  check-power-sources-case check-pins-case check-level-drop-case cell-kinds-case
+  check-power-sources-case check-pins-case check-level-drop-case cell-kinds-case flat-reports-case
 
 check-power-sources-case:
 	@! scripts/run_check.sh power-sources-case 60 $(CHECK_BUILD)/cases/power_sources.log \

@@ -6,7 +6,7 @@ cells, and the quad's own level from 21,814 to 33,647. These are sign-off's
 ``synth_cells`` and ``placed_cells`` of both levels' last runs
 (``build/signoff/run/*/report.json``). ``scripts/cell_kinds.tcl`` counts the
 instances of one database by kind, and
-``make -f Makefile -f mk/cells.mk cell-kinds`` runs it on each level's
+``make cell-kinds`` runs it on each level's
 synthesized netlist and on each stage's database, 2 threads, 37 seconds for
 both levels. It writes ``build/checks/cells/<level>.tsv`` and a readable
 ``<level>.txt``.
@@ -329,7 +329,7 @@ places against the quad's own analysis.
 Bad input
 ---------
 
-``make -f Makefile -f mk/cells.mk cell-kinds-case`` reads
+``make cell-kinds-case`` reads
 ``tests/cases/cell_kinds/stray.def``, five recognised cells with a
 ``hold4`` on an ``AND2x2`` master and a ``spare_nand_0``, and passes only
 when the count stops on them::
