@@ -15,8 +15,9 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # 4.80% there against 1.6% (runs, Quad third pass). A trial of grids on the quad's power stage, with the engines'
 # current alone, read 4.57% for that grid, 2.67% with M8 straps every 5 um for each rail, 1.96% with an M7 pair
 # over each copy's centre line as well and M8 at 10 um, and 1.07% with both (runs, Quad fourth pass). M8 carries
-# no signals, so its straps cost no routing; the centre pair takes two M7 tracks' worth over each copy. An engine
-# draws its current over its whole area, so the lumped figure bounds the drop from above.
+# no signals, so its straps cost no routing; the centre pair takes two M7 tracks' worth over each copy. The lumped
+# figure is no upper bound: with each copy's current on its M6 pins where its cells draw it, the quad's drop there
+# is 1.15% on VDD and 1.31% on VSS (make check-level-drop, on the fourth pass).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
