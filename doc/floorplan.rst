@@ -276,8 +276,9 @@ each copy, 15 straps of each rail at the 10.8 pitch and the rail's centre
 strap cross the pins, so every M6 pin of every copy has 16 connections,
 512 for each rail of a copy. Each of these M7 straps meets the 28 M8 straps
 of its rail over the copy with a V7 array of 147 cuts, and M8 reaches M9 at
-every crossing with a V8 array of 196 cuts. The final database of the
-quad's fourth pass holds these connections on all four copies. The table
+every crossing with a V8 array of 196 cuts. The final databases of the
+quad's fourth and fifth pass hold these connections on all four copies
+(the grid did not change between them). The table
 gives the spacing of the connections along a pin and the length of pin
 beyond the last connection at the west and the east end.
 
@@ -322,8 +323,8 @@ of the engine cells beside it that lie nearer to its pin than to the
 rail's neighbouring pins, scaled to the engine's sign-off power of 55.23 mW
 at TT, and the quad's own cells draw their sign-off power. The check adds
 the engine's own sign-off drop on each rail and fails above 2%. On the
-final database of the quad's fourth pass, with the engine's fifth-pass
-sign-off run, it reads:
+final databases of the quad's fourth pass and of the closing run, with
+the engine's fifth-pass sign-off run, it reads the same:
 
 .. list-table::
    :header-rows: 1
@@ -453,30 +454,30 @@ register port ends at its synchronizers.
        and 30 ps for the offset between the quad's and the engine's mean
        clock arrival
      - 439
-     - | ``u_engine0`` +52.2 / +51.8 / +7.8
-       | ``u_engine1`` +27.6 / +37.9 / -5.0
-       | ``u_engine2`` +24.3 / +53.4 / +9.3
-       | ``u_engine3`` +50.6 / +24.8 / -5.2
+     - | ``u_engine0`` +37.0 / +44.9 / +3.3
+       | ``u_engine1`` +40.4 / +58.5 / +8.1
+       | ``u_engine2`` +51.8 / +50.2 / +8.4
+       | ``u_engine3`` +37.7 / +61.4 / +10.6
    * - ``core_*`` outputs
      - 425
      - 0
      - the same three parts in the other direction, to the tile's
        register
      - 439
-     - | ``u_engine0`` +288.2 / +131.7 / +69.9
-       | ``u_engine1`` +273.9 / +144.0 / +81.3
-       | ``u_engine2`` +289.8 / +130.0 / +68.3
-       | ``u_engine3`` +289.5 / +130.3 / +68.8
+     - | ``u_engine0`` +284.1 / +133.5 / +73.4
+       | ``u_engine1`` +279.8 / +137.0 / +76.9
+       | ``u_engine2`` +289.3 / +128.6 / +68.7
+       | ``u_engine3`` +282.8 / +134.4 / +74.6
    * - ``spine_*`` inputs
      - 445
      - 0
      - from the spine's output register or its input buffer's credit
        register, half the period for that register and its wire
      - 419
-     - | ``u_engine0`` +374.8 / +141.0 / +48.8
-       | ``u_engine1`` +394.4 / +140.5 / +43.7
-       | ``u_engine2`` +371.0 / +151.5 / +54.8
-       | ``u_engine3`` +361.4 / +137.8 / +47.4
+     - | ``u_engine0`` +368.9 / +134.8 / +47.1
+       | ``u_engine1`` +386.3 / +125.4 / +40.2
+       | ``u_engine2`` +337.5 / +135.3 / +46.3
+       | ``u_engine3`` +342.8 / +132.5 / +41.3
    * - ``spine_*`` outputs
      - 445
      - 0
@@ -484,10 +485,10 @@ register port ends at its synchronizers.
        credit counter (``spine_rx_credit``), half the period for the
        wire and that register's setup
      - 419
-     - | ``u_engine0`` +497.9 / +83.1 / +50.0
-       | ``u_engine1`` +485.9 / +87.2 / +44.8
-       | ``u_engine2`` +499.7 / +62.1 / +29.9
-       | ``u_engine3`` +496.3 / +62.7 / +24.0
+     - | ``u_engine0`` +461.1 / +84.8 / +49.1
+       | ``u_engine1`` +407.8 / +77.8 / +36.8
+       | ``u_engine2`` +473.3 / +58.9 / +27.2
+       | ``u_engine3`` +461.9 / +68.7 / +30.6
    * - ``u_engine0`` to ``u_engine3``
      - 445 at each end
      - 0
@@ -497,9 +498,9 @@ register port ends at its synchronizers.
        buffer to output 3's register, and that register to engine 3's
        input register
      - 419 at each end
-     - | engine 0 to input 0 +503.2 / +83.1 / +50.0
-       | input 0 to output 3 +17.6 / +151.7 / +55.5
-       | output 3 to engine 3 +361.4 / +137.8 / +47.4
+     - | engine 0 to input 0 +461.1 / +84.8 / +49.1
+       | input 0 to output 3 +31.6 / +192.7 / +97.5
+       | output 3 to engine 3 +342.8 / +132.5 / +41.3
    * - ``cfg_*`` inputs
      - 600
      - 0
@@ -507,29 +508,29 @@ register port ends at its synchronizers.
        the spine, about 280 from the north copies' pins, so 600 ps leaves
        that wire about 550 ps
      - 264
-     - | ``u_engine0`` +270.6 / +219.1 / +86.2
-       | ``u_engine1`` +283.2 / +204.9 / +73.3
-       | ``u_engine2`` +398.0 / +175.0 / +65.4
-       | ``u_engine3`` +398.3 / +173.5 / +63.5
+     - | ``u_engine0`` +251.5 / +294.4 / +138.5
+       | ``u_engine1`` +255.2 / +290.3 / +134.5
+       | ``u_engine2`` +433.2 / +174.7 / +64.7
+       | ``u_engine3`` +405.4 / +165.1 / +56.2
    * - ``cfg_*`` outputs
      - 600
      - 0
      - to the register port's read data register over the same distance
      - 264
-     - | ``u_engine0`` +284.3 / +236.8 / +128.6
-       | ``u_engine1`` +214.1 / +223.2 / +130.6
-       | ``u_engine2`` +387.7 / +81.7 / +36.2
-       | ``u_engine3`` +389.7 / +82.3 / +36.7
+     - | ``u_engine0`` +287.4 / +212.1 / +114.7
+       | ``u_engine1`` +153.9 / +215.2 / +123.3
+       | ``u_engine2`` +396.5 / +81.9 / +36.5
+       | ``u_engine3`` +392.3 / +87.1 / +42.4
    * - ``rst_n``
      - 600
      - 0
      - from the quad's reset synchronizer beside the register port to the
        engine's reset register, over the same distance
      - 264
-     - | ``u_engine0`` +279.4 / +408.3 / +197.5
-       | ``u_engine1`` +320.2 / +368.8 / +176.1
-       | ``u_engine2`` +306.4 / +377.5 / +166.0
-       | ``u_engine3`` +306.7 / +377.2 / +165.6
+     - | ``u_engine0`` +207.5 / +469.2 / +233.2
+       | ``u_engine1`` +271.3 / +412.7 / +200.3
+       | ``u_engine2`` +407.3 / +289.9 / +124.0
+       | ``u_engine3`` +413.1 / +283.4 / +117.5
    * - ``scan_in``
      - 600
      - 0
@@ -537,37 +538,39 @@ register port ends at its synchronizers.
        outside the quad, which leaves 245 ps for the quad's buffers and
        wire to the pins beside the configuration port
      - 264
-     - | ``u_engine0`` +73.6 / +222.4 / +103.2
-       | ``u_engine1`` +93.6 / +201.1 / +86.6
-       | ``u_engine2`` +112.9 / +188.4 / +75.6
-       | ``u_engine3`` +127.0 / +175.0 / +69.6
+     - | ``u_engine0`` +73.6 / +222.4 / +98.9
+       | ``u_engine1`` +82.0 / +215.0 / +94.8
+       | ``u_engine2`` +228.7 / +90.0 / +24.7
+       | ``u_engine3`` +146.0 / +152.5 / +48.9
    * - ``scan_out``
      - 600
      - 0
      - the same parts in the other direction, to the quad's ``scan_out``
        port
      - 264
-     - | ``u_engine0`` +83.7 / +263.8 / +141.6
-       | ``u_engine1`` +123.7 / +269.0 / +150.9
-       | ``u_engine2`` +218.7 / +132.6 / +66.5
-       | ``u_engine3`` +216.9 / +134.3 / +67.6
+     - | ``u_engine0`` +117.9 / +271.5 / +151.0
+       | ``u_engine1`` +96.8 / +261.7 / +146.5
+       | ``u_engine2`` +217.8 / +131.1 / +66.9
+       | ``u_engine3`` +209.9 / +138.5 / +73.5
 
 The flat column gives the worst slack in ps of any path through a port of
-the group, in ``func``. Its figures come from OpenSTA sessions on the quad's
-netlist with the engine's netlist for every copy and the joined
-parasitics of the quad's fourth pass and the engine's fifth pass (runs,
-Quad fourth pass), one session with SS alone and one with FF alone, and
-will be replaced by the closing run's. For ``rst_n`` the checks are
-recovery and removal at the engine's reset register. Only chain 0 of each
-engine is timed at its ``scan_in`` in ``func``, because the other chains
-begin at a scan multiplexer that the constant ``scan_en`` closes.
+the group, in ``func``. Its figures come from the flat reports of the
+quad's fifth pass (closing run) with the engine's fifth pass (runs, Quad
+fifth pass), made by ``make flat-reports`` in one OpenSTA session with
+SS and FF loaded, on the quad's netlist with the engine's netlist for
+every copy and the joined parasitics of both levels. The copies report
+counts ``rst_n`` with the ``cfg_*`` inputs, so the rows of the ``cfg_*``
+inputs and of ``rst_n`` come from one more session on the same inputs,
+loaded the same way, that asked for each alone. For ``rst_n`` the checks are recovery and removal at
+the engine's reset register. Only chain 0 of each engine is timed at its
+``scan_in`` in ``func``, because the other chains begin at a scan
+multiplexer that the constant ``scan_en`` closes.
 
-The two misses are the open flat hold of the core inputs,
-``core_rsp_ready`` into ``u_engine1`` and ``core_req_valid`` into
-``u_engine3``. The port delays count from the clock arrival of one
-register near the mean, and the session with FF alone takes a register
-1.4 ps later than the flat check, which loads SS and FF, so the check
-reads -6.6 ps there.
+Every group has positive slack. The closest is the hold of the core inputs
+at FF, +3.3 ps from ``core0_req_valid`` to ``u_engine0/u_core_if.tail[1]``.
+The quad's ECO rounds put delay cells in front of each copy's
+``core_req_valid`` and ``core_rsp_ready`` inputs to a target taken from
+flat timing (runs, Quad fifth pass).
 
 In ``shift`` every engine port has 5,000 ps, the quad's 4,000 ps plus
 1,000 ps for the quad's wiring to the engine. The engine's port paths are

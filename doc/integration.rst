@@ -10,16 +10,19 @@ in an engine copy. Ports and registers are given in the
 Abadan-MTE interface manual and the layout in the Abadan-MTE floorplan
 manual.
 
-The figures of this manual come from the quad's fourth pass (runs, Quad
-fourth pass), built on the engine's fifth pass (runs, Engine fifth pass),
-and from the own checks on these two layouts. Each table names the run
-of its figures, and the closing run will replace them.
+The figures of this manual come from the closing run (runs, Closing run),
+which rebuilt both levels from an empty folder. Its layouts are the
+quad's fifth pass (runs, Quad fifth pass) and the engine's fifth pass
+(runs, Engine fifth pass). The figures are read from the run's two
+sign-off reports and from the own checks that it ran, and each table
+names the sign-off item or check of its figures.
 
 Outline
 -------
 
 The outlines were fixed at RTL freeze (Abadan-MTE plan, RTL freeze), and
-both sign-off runs measure them. Sizes are in micrometres.
+both sign-off runs measure them (runs, Closing run, sign-off
+``placement``). Sizes are in micrometres.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +51,8 @@ The quad uses every metal layer up to M9. M8 carries its supply straps
 every 5 and no signals. The quad's abstract is written as the engine's,
 which blocks M1 to M6 over the whole engine, so it blocks each layer that
 the quad uses over the whole outline and no chip wiring crosses the quad.
-The engine copies stand as follows in the quad's final layout (runs, Quad
-fourth pass).
+The engine copies stand as follows in the quad's final layout (runs,
+Closing run, ``make check-pins``).
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +82,8 @@ Pins
 ----
 
 Every signal pin lies on the die edge, on a routing track. The table
-gives the pins of the quad's final layout (runs, Quad fourth pass), in
-the quad's frame.
+gives the pins of the quad's final layout (runs, Closing run,
+``make check-pins``), in the quad's frame.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +198,7 @@ directions. Sign-off feeds the quad at three points on the M9 strap
 under each bump, at its centre and 6 above and below, so the chip's bumps
 must stand on these positions. ``make check-power-sources`` compares the
 399 feed points of the quad's sign-off configuration with the bumps that
-the power stage writes (runs, Quad fourth pass, make signoff from a clean
-clone).
+the power stage writes (runs, Closing run, ``make check-power-sources``).
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +225,14 @@ Static drop
 The drops of the two levels add, so the 2% static drop limit is split
 between them as the Abadan-MTE floorplan manual (Power grid) derives.
 Both analyses take the supply as ideal at their feed points, so the drop
-in the package and the chip's own grid comes on top. The quad's analysis
-gives each engine copy's whole current to its centre line and so bounds
-its drop from above.
+in the package and the chip's own grid comes on top. The quad's sign-off
+analysis gives each engine copy's whole current to the copy's centre
+line. ``make check-level-drop`` analyses the quad's grid again with each
+copy's current on its M6 pins, where the engine's cells draw it, and adds
+the engine's own sign-off drop. Its sum is the drop of both levels, and
+on VSS it lies above the sum of the two sign-off figures, so the quad's
+sign-off figure is no upper bound (Abadan-MTE floorplan manual, Power
+grid).
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +248,19 @@ its drop from above.
      - 0.376% (2.63 mV)
      - 0.342% (2.39 mV)
      - its 32 M6 pin shapes for each rail
-     - Engine fifth pass, sign-off
+     - Closing run, engine sign-off ``ir``
    * - ``mte_quad``
      - 1.6%
      - 1.1996% (8.40 mV, in ``u_engine2``)
      - 1.003% (7.02 mV, in ``u_engine0``)
      - the feed points above
-     - Quad fourth pass, sign-off
+     - Closing run, quad sign-off ``ir``
    * - both levels
      - 2.0%
-     - at most 1.58%
-     - at most 1.34%
-     -
-     -
+     - 1.53% (quad 1.15% on the pins of ``u_engine0``)
+     - 1.65% (quad 1.31% on the pins of ``u_engine3``)
+     - the feed points above
+     - Closing run, ``make check-level-drop``
 
 Power in the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,11 +281,11 @@ so figures that rest on them are estimates.
    * - ``mte_engine``
      - 55.2
      - 40.9, the 11 SRAM macros
-     - Engine fifth pass, sign-off
+     - Closing run, engine sign-off ``power``
    * - ``mte_quad`` with its four engines
-     - 229.3
+     - 229.4
      - 220.9, the four engines at 55.23 mW each
-     - Quad fourth pass, sign-off
+     - Closing run, quad sign-off ``power``
 
 Clocks
 ------
@@ -304,24 +311,23 @@ in the Abadan-MTE floorplan manual (Clock structure).
      - 889 ps
      - 10 ns
      - 39,151
-     - 541.8 (limit 595)
-     - 92.7 (limit 100)
-     - Quad fourth pass, ``make check-clock`` in make signoff from a
-       clean clone
+     - 532.6 (limit 595)
+     - 86.2 (limit 100)
+     - Closing run, ``make check-clock``
    * - ``reg_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
      - 89
-     - 69.9
-     - 2.5
+     - 70.4
+     - 2.9
      - same
 
 The insertion of ``clk`` is split between the levels. The quad takes at
 most 240 ps from its pin to an engine clock pin, and the engine 300 ps to
 its mean register and 320 ps to its latest, which is 566 ps before the 5%
 late derate. The engine's own tree measures 262.0 ps to its mean register
-at SS and 29.4 ps of port register skew against 44.45 ps (runs, Engine
-fifth pass).
+at SS and 29.4 ps of port register skew against 44.45 ps (runs, Closing
+run, engine sign-off ``clocks``).
 
 The quad's port delays count from the clock arrival of its register
 nearest the mean arrival, which the table gives. A tile, router or
@@ -340,19 +346,19 @@ other.
      - ``reg_clk`` mean arrival (ps)
      - run
    * - SS
-     - 447.8
-     - 13.0
-     - 62.3
-     - Quad fourth pass, sign-off
+     - 444.3
+     - 18.6
+     - 62.5
+     - Closing run, quad sign-off ``clocks``
    * - TT
-     - 344.5
-     - 12.3
-     - 46.8
+     - 342.0
+     - 20.9
+     - 46.9
      - same
    * - FF
-     - 289.1
-     - 14.8
-     - 38.6
+     - 287.0
+     - 22.5
+     - 38.7
      - same
 
 Resets
@@ -450,9 +456,9 @@ only output, so a chain inverts at every stage.
 The chains hold 39,188 flops, 7,704 in each engine copy and 8,372 in the
 quad's top level. The lengths are those of the scan stage's chain lists
 of both levels, and ``make check-scan`` shifts through all 57 chains of
-the quad with its engine copies (runs, Quad fourth pass, make signoff
-from a clean clone). Flat timing in ``shift`` reads setup +712.5 ps at SS
-and hold +31.2 ps at SS and +1.8 ps at FF (runs, Quad fourth pass).
+the quad with its engine copies (runs, Closing run, ``make check-scan``).
+Flat timing in ``shift`` reads setup +715.9 ps at SS and hold +31.2 ps at
+SS and +5.6 ps at FF (runs, Closing run, ``make check-flat``).
 
 Register port
 -------------
@@ -473,7 +479,7 @@ clock latency and give them no hold check. The sign-off crossing check
 finds the two synchronizers, the 49 qualified command and 33 qualified
 read paths, the 20 constant read data bits of the engines (bits 27 to 31,
 tied low inside each engine) and the reset crossings, and no crossing
-without an entry (runs, Quad fourth pass, sign-off).
+without an entry (runs, Closing run, quad sign-off ``crossings``).
 
 Timing views and flat timing
 ----------------------------
@@ -510,27 +516,26 @@ copy of the engine's for every copy, one file per corner.
      - ``func``
      - +2.5
      - +23.7
-     - -6.6
-     - Quad fourth pass, ``make check-flat`` in make signoff from a
-       clean clone
+     - +3.3
+     - Closing run, ``make check-flat``
    * - flat, both levels
      - ``shift``
-     - +712.5
+     - +715.9
      - +31.2
-     - +1.8
+     - +5.6
      - same
    * - quad on the engine's views
      - ``func``
-     - +14.4
-     - +29.0
-     - +14.5
-     - Quad fourth pass, sign-off
+     - +10.7
+     - +33.8
+     - +13.3
+     - Closing run, quad sign-off ``slack``
    * - engine alone
      - ``func``
      - +2.5
      - +23.8
      - +5.6
-     - Engine fifth pass, sign-off
+     - Closing run, engine sign-off ``slack``
 
 Flat timing is run by ``make flat-reports`` (``scripts/flat_reports.tcl``
 in OpenSTA, once in each mode with the SS and FF corners loaded, about
@@ -664,22 +669,11 @@ Open items
    * - item
      - state
      - run
-   * - flat hold in ``func`` at FF
-     - -6.6 ps on the engines' ``core_req_valid`` and ``core_rsp_ready``
-       inputs (``u_engine3/u_core_if.tail[1]``,
-       ``u_engine1/core_rsp_valid``), where the quad's ECO rounds kept
-       further delay cells out because the paths' setup slack was 32.7 to
-       74.8 ps, under the 80 ps that they keep
-     - Quad fourth pass
    * - quad mutant 90
      - an owed-acknowledgement age compare that survives and looks
        equivalent
-     - Quad fourth pass, sign-off
+     - Closing run, quad sign-off ``mutants``
    * - SRAM macros
      - one typical Liberty view each, derated by 10%, so timing, power
        and drop figures that rest on them are estimates
-     - both sign-off runs
-   * - figures
-     - those of the quad's fourth and the engine's fifth pass, to be
-       replaced by the closing run's
-     -
+     - Closing run, both sign-off runs

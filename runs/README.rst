@@ -230,6 +230,26 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 5,939
+   * - fifth pass on the engine's fifth pass: engine-input hold from flat timing, repeaters at the repair stage, ECO slew bound 250 ps
+     - ``939dad4``
+     - quad
+     - GDS
+     - +10.7
+     - 0
+     - +33.8 / +13.3
+     - 0
+     - 0
+     - 6,106
+   * - closing run: ``make signoff`` from a clean clone with an empty build folder, both levels whole sign-off PASS and every own check
+     - ``ad5ac78``
+     - both
+     - GDS, sign-off
+     - +2.5 engine, +10.7 quad, +2.5 flat
+     - 0
+     - flat +23.7 / +3.3
+     - 0
+     - 0
+     - 6,843 engine, 6,106 quad
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -240,8 +260,13 @@ pass: ring channel kept free, late clock leaves raised, Engine
 fourth pass: second-pass clock tree with the ring channel kept free,
 Quad third pass: detailed route, two ECO rounds, GDS and sign-off, and
 Engine fifth pass: one register moved onto its leaf in the first ECO round,
-and Quad fourth pass: bump grid for the lumped engines, ECO buffers without
-HB cells, partition-input hold. ``mte_quad_fourth_pass.png`` is the quad's
+Quad fourth pass: bump grid for the lumped engines, ECO buffers without
+HB cells, partition-input hold, Quad fifth pass: engine-input hold from flat
+timing, repeaters at the repair stage, fixed outline, Closing run, Cell
+kinds: what the flow adds to the synthesized netlist, and Mutant
+survivors. ``mte_quad_assembled.png`` is the
+quad's final database of its fifth pass, the closing run's, with each engine
+copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's
 final database of its fourth pass with its M7 and M9 wiring.
 ``mte_quad_third_pass.png`` is the quad's final database of its third
 pass, ``mte_engine_fourth_pass.png`` the engine's final database of the

@@ -2,12 +2,11 @@ Cell kinds: what the flow adds to the synthesized netlist
 =========================================================
 
 The engine grows from 33,543 synthesized standard cells to 46,487 placed
-cells, and the quad's own level from 21,814 to 33,647. These are sign-off's
-``synth_cells`` and ``placed_cells`` of both levels' last runs
-(``build/signoff/run/*/report.json``). ``scripts/cell_kinds.tcl`` counts the
-instances of one database by kind, and
-``make cell-kinds`` runs it on each level's
-synthesized netlist and on each stage's database, 2 threads, 37 seconds for
+cells, and the quad's own level from 21,814 to 34,549. These are sign-off's
+``synth_cells`` and ``placed_cells`` of both levels in the closing run
+(runs, Closing run). ``scripts/cell_kinds.tcl`` counts the instances of one
+database by kind, and ``make cell-kinds`` runs it on each level's
+synthesized netlist and on each stage's database, 2 threads, 31 seconds for
 both levels. It writes ``build/checks/cells/<level>.tsv`` and a readable
 ``<level>.txt``.
 
@@ -25,9 +24,10 @@ Databases
 
 Every figure below comes from ``build/flow/<level>/<stage>.odb``, where
 ``<stage>`` is the column's name, and the ``synth`` column from
-``build/flow/<level>/1_synth.v``, as they stood when the target ran. Each
-level's ``6_final.odb`` has the SHA-256 that its last sign-off run recorded
-(``41c3b272...`` for the engine, ``37f4af4a...`` for the quad), and the
+``build/flow/<level>/1_synth.v``, as they stood when the target ran: the
+engine's fifth pass and the quad's fifth pass (closing run). Each level's
+``6_final.odb`` has the SHA-256 that the closing run's sign-off recorded
+(``41c3b272...`` for the engine, ``8c330288...`` for the quad), and the
 ``6_final`` column's cells without taps, end caps, fillers and macros equal
 sign-off's ``placed_cells`` on both levels. Stage
 ``9_grt`` is listed as well, because the repair after global routing adds
@@ -76,39 +76,112 @@ tap cells                                              0      596       596     
 scan muxes                                             0      530       530     530     530       530     530      530      530
 scan enable tree                                       0      126       126     126     126       126     126      126      126
 port buffers                                           0    1,053     1,053   1,053   1,053     1,053   1,053    1,053    1,053
-placement buffers                                      0    4,479     4,479   4,474   4,472     4,472   4,472    4,472    4,472
-slew and wire repair buffers                           0        3         3       5       5         5      89       90       90
+placement buffers                                      0    4,479     4,479   4,474   4,471     4,471   4,471    4,471    4,471
+slew and wire repair buffers                           0        3     1,728   1,730   1,730     1,730   1,735    1,735    1,735
 setup repair buffers                                   0        0         0       1       1         1       1        1        1
-hold cells                                             0        0       578   2,099   2,255     2,255   2,507    2,512    2,512
+hold cells                                             0        0       577   2,074   2,219     2,219   2,457    2,464    2,464
 clock tree buffers                                     0        0         0   1,154   1,154     1,154   1,154    1,154    1,154
-clock tree dummy loads                                 0        0         0     652     652       652     652      652      652
-clock buffers of the flow                              0        0         0      19      19        19      19       19       19
-ECO partition-input hold cells                         0        0         0       0       0         0     707      709      709
+clock tree dummy loads                                 0        0         0     655     655       655     655      655      655
+clock buffers of the flow                              0        0         0      21      21        21      21       21       21
+ECO flat-timing hold cells                             0        0         0       0       0         0       8       10       10
 partition macros                                       4        4         4       4       4         4       4        4        4
-fillers                                                0        0         0       0       0         0       0        0  306,060
-all instances                                     21,818   34,851    35,960  39,304  39,458    39,458  40,501   40,509  346,569
-cells without taps, end caps, fillers and macros  21,814   27,989    29,098  32,442  32,596    32,596  33,639   33,647   33,647
+fillers                                                0        0         0       0       0         0       0        0  300,271
+all instances                                     21,818   34,851    37,684  41,009  41,151    41,151  41,402   41,411  341,682
+cells without taps, end caps, fillers and macros  21,814   27,989    30,822  34,147  34,289    34,289  34,540   34,549   34,549
 netlist cells under their own name                21,814   21,798    21,797  21,797  21,797    21,797  21,797   21,797   21,797
-of these on another master                             0    8,016     8,036   8,061   8,081     8,081   8,081    8,081    8,081
+of these on another master                             0    8,016     8,243   8,264   8,279     8,279   8,280    8,280    8,280
 of these swapped to scan flops                         0    7,842     7,842   7,842   7,842     7,842   7,842    7,842    7,842
 netlist cells gone                                     0       16        17      17      17        17      17       17       17
 ================================================  ======  =======  ========  ======  ======  ========  ======  =======  =======
 
 Kinds that are zero at every stage are left out: setup repair clones on the
 quad, clock gate copies (``flow/clock_quad.tcl`` copied none, "clock: 0
-clock gates copied" in the quad's ``8_cts.log``), ECO hold cells on the
-quad, ECO partition-input hold cells on the engine, ECO flat-timing hold
-cells (``eco_flat_hold_*``, which hold at the partitions' inputs from flat
-timing names and no database of this build holds), and the macros of the
-other level. The flow places no decap cells, and a decap would stop the
-count as an unknown kind.
+clock gates copied for their flops in another region" in the quad's
+``8_cts.log``), ECO hold cells on the quad, ECO flat-timing hold cells on
+the engine, ECO partition-input hold cells (``eco_partition_hold_*``, which
+the quad's fourth pass placed and no database of this build holds), and the
+macros of the other level. The flow places no decap cells, and a decap
+would stop the count as an unknown kind.
 
 Of the engine's 12,944 added cells, placement buffers (3,804), tie cells
 (2,576), scan muxes (2,425), the clock tree (1,589 with its dummy loads and
 the flow's own buffers) and hold cells (1,082) make up 11,476. Of the
-quad's 11,833, placement buffers (4,472), hold cells (2,512), the clock
-tree (1,825), port buffers (1,053) and the partition-input hold cells (709)
-make up 10,571.
+quad's 12,735, placement buffers (4,471), hold cells (2,464), the clock
+tree (1,830), slew and wire repair buffers (1,735) and port buffers (1,053)
+make up 11,553.
+
+Quad against its fourth pass
+----------------------------
+
+The quad's fifth pass changed two steps of the flow (runs, Quad fifth
+pass), and the engine is unchanged: its table above is the one of the
+fourth pass, figure for figure. The quad's columns up to ``6_place`` are
+also those of the fourth pass. From the repair stage on, these final
+counts changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - fourth pass
+     - fifth pass (closing run)
+   * - cells without taps, end caps, fillers and macros
+     - 33,647
+     - 34,549
+   * - slew and wire repair buffers
+     - 90
+     - 1,735
+   * - ECO partition-input hold cells
+     - 709
+     - 0
+   * - ECO flat-timing hold cells
+     - 0
+     - 10
+   * - hold cells
+     - 2,512
+     - 2,464
+   * - placement buffers
+     - 4,472
+     - 4,471
+   * - clock tree dummy loads
+     - 652
+     - 655
+   * - clock buffers of the flow
+     - 19
+     - 21
+   * - fillers
+     - 306,060
+     - 300,271
+   * - netlist cells on another master
+     - 8,081
+     - 8,280
+
+The repair stage now holds every net with 50 ps of setup room to 150 ps
+slew. ``7_repair.log`` reports the buffers that this added::
+
+  [INFO RSZ-0038] Inserted 1725 buffers in 1069 nets.
+
+The slew and wire repair buffers therefore rise from 3 to 1,728 at this
+stage, where the fourth pass added none. The clock tree stage adds 2 more
+and the first ECO round 5, for the 4 nets over the rounds' 250 ps slew
+bound (RSZ-0038 of each stage). The same repair resized 409 instances for
+slew (RSZ-0039), and 227 synthesized cells took another master at this
+stage, against 20 in the fourth pass.
+
+The ECO rounds no longer hold every engine input to 60 ps on the engine's
+timing view. Each round times the quad flat and puts ``eco_flat_hold_*``
+cells in front of the engine inputs under 5 ps of flat hold slack. The
+first round's ``10_eco.log`` and the second's ``10_eco2.log`` count them,
+10 in place of the fourth pass's 709 ``eco_partition_hold_*`` cells::
+
+  eco: 8 delay cells in front of partition inputs, 0 inputs short of 5 ps
+  eco: 2 delay cells in front of partition inputs, 0 inputs short of 5 ps
+
+The clock tree and hold repair ran on the changed netlist. The clock tree
+stage built 3 more dummy loads (CTS-0207) and 2 more gate delay buffers
+("clock: 7 delay buffers in front of 7 clock gates, 2 trimmed"), and 48
+fewer hold cells stand in the final database. With 902 more cells in the
+rows, the filler step placed 5,789 fewer fillers.
 
 Causes
 ------
@@ -179,7 +252,7 @@ counts it, for the stages where the kind grows.
      - ``wireN``, ``load_slewN``, ``BUF*``
      - ``repair_design`` in placement, repair, clock tree, global route
        and the ECO rounds
-     - RSZ-0038 of each stage: 2 and 74 (engine), 2, 84 and 1 (quad)
+     - RSZ-0038 of each stage: 2 and 74 (engine), 1,725, 2 and 5 (quad)
      - yes; at global route the engine holds 73, and RSZ-0059 reports one
        removal more than the earlier cells that are gone
    * - setup repair buffers
@@ -195,7 +268,8 @@ counts it, for the stages where the kind grows.
      - RSZ-0049: 15, 4 and 15, one clone removed again at global route
      - yes
    * - hold cells
-     - ``holdN``, ``HB4xp67`` (a few ``BUFx2``)
+     - ``holdN``, ``HB4xp67`` (a few ``BUFx2``, one ``BUFx4`` on the
+       quad)
      - ``repair_timing -hold`` in repair, clock tree, global route and the
        ECO rounds
      - RSZ-0032 of each stage
@@ -211,7 +285,7 @@ counts it, for the stages where the kind grows.
      - ``clkloadN``, ``INV*``, ``CKINVDC*``, ``BUF*``; every output
        unconnected
      - ``clock_tree_synthesis``
-     - CTS-0207 lines add up to 486 and 652
+     - CTS-0207 lines add up to 486 and 655
      - yes
    * - clock buffers of the flow
      - ``clock_pin_buffer``, ``clock_macro_N``, ``clock_delay_N``;
@@ -220,7 +294,7 @@ counts it, for the stages where the kind grows.
      - ``flow/clock_engine.tcl``, ``flow/clock_quad.tcl``,
        ``flow/clock_gates.tcl``
      - "clock:" lines: 13 macro pin buffers and 22 gate delay buffers
-       (engine), 3 spine delay buffers and 5 gate delay buffers (quad)
+       (engine), 3 spine delay buffers and 7 gate delay buffers (quad)
      - partly (below)
    * - ECO hold cells
      - ``eco_hold_N``, ``HB2xp67``
@@ -228,12 +302,12 @@ counts it, for the stages where the kind grows.
      - "eco: 1 delay cells in front of hold endpoints" (engine, first
        round)
      - yes
-   * - ECO partition-input hold cells
-     - ``eco_partition_hold_10_eco_N``, ``eco_partition_hold_10_eco2_N``,
-       ``HB2xp67``
-     - ``flow/eco.tcl``, hold at the partitions' inputs
-     - "eco: pass 1, 364", "pass 2, 229", "pass 3, 114 delay cells in
-       front of partition inputs" in the first round, "pass 1, 2" in the
+   * - ECO flat-timing hold cells
+     - ``eco_flat_hold_10_eco_N``, ``eco_flat_hold_10_eco2_N``,
+       ``HB1xp67`` to ``HB4xp67``
+     - ``flow/eco.tcl``, hold at the partitions' inputs from flat timing
+     - "eco: 8 delay cells in front of partition inputs" in the first
+       round, "eco: 2 delay cells in front of partition inputs" in the
        second
      - yes
    * - SRAM and partition macros
@@ -245,7 +319,7 @@ counts it, for the stages where the kind grows.
    * - fillers
      - ``FILLER_*``, ``FILLER*``
      - ``filler_placement``, ``flow/final.tcl``
-     - DPL-0001: 264,736 and 306,060
+     - DPL-0001: 264,736 and 300,271
      - yes
 
 Synthesized logic against the netlist
@@ -255,7 +329,7 @@ Sizing and the scan swap keep a cell's name, so they keep the count: by the
 final database 6,019 of the engine's synthesized cells stand on another
 master, 5,279 of them flops swapped from ``DFFHQN`` to ``SDFH`` by
 ``flow/scan.tcl`` and 740 sized or moved to another threshold voltage by the
-repair steps (8,081 on the quad, 7,842 swaps and 239 sized). Cloning leaves
+repair steps (8,280 on the quad, 7,842 swaps and 438 sized). Cloning leaves
 the original where it was and adds a ``clone*`` instance, which is counted
 as a setup repair clone. Only removal lowers the count:
 
@@ -288,16 +362,21 @@ cutting, less the 126 that ``flow/tapcell.tcl`` removes under placement
 blockages). The count follows from the rows, but no report line gives it.
 The quad's 6,262 are two on each of its 3,131 rows, as TAP-0004 says.
 
-Hold cells of the clock tree stage. RSZ-0032 in ``8_cts.log`` reports 423
-hold buffers on the engine and 1,286 on the quad, while the stage added 689
-and 1,521 ``hold*`` cells. The resizer numbers new instances from one
-counter, and the stage's new hold cells stand in two runs of it, 266 then
-423 on the engine and 235 then 1,286 on the quad. Both runs are numbered
-after the setup repair's cells with nothing of the stage between them, so
-both come from the one ``repair_timing -hold``, and the report matches the
-last run alone. The quad's first ECO round shows the same (252 new hold
-cells in runs of 7, 8 and 237, RSZ-0032 237). In the other stages RSZ-0032
-equals the new cells.
+Hold cells of the clock tree stage and the quad's first ECO round.
+RSZ-0032 in ``8_cts.log`` reports 423 hold buffers on the engine and 1,297
+on the quad, while the stage added 689 and 1,497 ``hold*`` cells. The
+resizer numbers new instances from one counter, and the stage's new hold
+cells stand in two runs of it, 266 then 423 on the engine and 200 then
+1,297 on the quad. Both runs are numbered after the setup repair's cells
+with nothing of the stage between them, so both come from the one
+``repair_timing -hold``, and the report matches the last run alone. The
+quad's first ECO round goes further: it added 238 hold cells, numbered
+after the round's slew repair buffers in runs of 6, 65 and 155 and 12
+single numbers, and RSZ-0032 and the repair's own table report 1, the last
+of them. The numbers between the runs belong to no instance. In the other
+stages RSZ-0032 equals the new cells. At the quad's global route it
+reports 149, and the 7 buffers that RSZ-0059 removed there are 4 earlier
+hold cells and 3 placement buffers.
 
 Clock tree buffers. Each level has one ``clkbuf_*`` cell more than its
 CTS-0018 lines add up to (1,052 against 1,051, and 1,136 against 1,135).
@@ -315,16 +394,21 @@ Scan enable inverters. ``flow/scan.tcl`` adds one ``INVx2`` for each group
 of the scan enable tree that holds scan muxes and prints no count of them
 (252 on the engine, 126 on the quad).
 
-Partition-input hold cells
---------------------------
+Engine-input hold cells
+-----------------------
 
-The quad's 709 ``eco_partition_hold_*`` cells are counted apart from the
-hold cells: 707 from the first ECO round, in three passes in front of the
-engines' inputs with less than 60 ps of hold slack on the engine's timing
-view, and 2 from the second. Their target is a blanket 60 ps
-(``FLOW_ECO_PARTITION_HOLD``) on the engine's view rather than one taken
-from flat timing, so they stand apart from the hold cells that repair
-places against the quad's own analysis.
+The quad's 10 ``eco_flat_hold_*`` cells are counted apart from the hold
+cells: 8 from the first ECO round and 2 from the second, in front of the
+``core_req_valid`` and ``core_rsp_ready`` inputs of the four engine copies.
+Before it repairs, each round times the quad flat and gives every engine
+input under 5 ps of flat hold slack (``mte_quad_ECO_FLAT_HOLD``) a target
+on the engine's view from its flat slack. It inserts an ``HB1xp67`` and
+sizes it up to ``HB4xp67`` before it adds another, which leaves 2
+``HB1xp67``, 1 ``HB2xp67``, 3 ``HB3xp67`` and 4 ``HB4xp67`` in the final
+database. Their target comes from flat timing, so they stand apart from
+the hold cells that repair places against the quad's own analysis. The
+kind ECO partition-input hold cells counts the fourth pass's cells of the
+same place, whose target was a blanket 60 ps on the engine's view.
 
 Bad input
 ---------

@@ -1,30 +1,30 @@
 name,figure,value
 mte_engine,bench_cycles,8159
 mte_engine,bench_flits_per_kcycle,1000
-mte_engine,cell_area_um2,6873.55
+mte_engine,cell_area_um2,6842.74
 mte_engine,core_area_um2,22096.3
 mte_engine,die_area_um2,22381.6
 mte_engine,excepted_endpoints,0
 mte_engine,exceptions,3
-mte_engine,hold_slack_ns,0.005406
+mte_engine,hold_slack_ns,0.005603
 mte_engine,period_ns,0.889
-mte_engine,power_mw,55.3754
-mte_engine,setup_slack_ns,6.1e-05
+mte_engine,power_mw,55.2323
+mte_engine,setup_slack_ns,0.002458
 mte_engine,synth_cells,33543
 mte_engine,timed_endpoints,30669
-mte_engine,wire_length_um,413588
+mte_engine,wire_length_um,412769
 mte_quad,bench_cycles,8159
 mte_quad,bench_flits_per_kcycle,1000
-mte_quad,cell_area_um2,5938.77
+mte_quad,cell_area_um2,6105.97
 mte_quad,core_area_um2,106449
 mte_quad,die_area_um2,106999
 mte_quad,excepted_endpoints,274
 mte_quad,exceptions,9
-mte_quad,hold_slack_ns,0.014502
+mte_quad,hold_slack_ns,0.013263
 mte_quad,max_delays_ns,0.889
 mte_quad,period_ns,0.889
-mte_quad,power_mw,229.32
-mte_quad,setup_slack_ns,0.014412
+mte_quad,power_mw,229.378
+mte_quad,setup_slack_ns,0.010703
 mte_quad,synth_cells,21814
 mte_quad,timed_endpoints,36034
-mte_quad,wire_length_um,411651
+mte_quad,wire_length_um,412255

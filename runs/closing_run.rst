@@ -1,0 +1,98 @@
+Closing run
+===========
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a clean clone of the
+repository with an empty build folder. It rebuilt both levels from RTL to
+GDS and views, ran ``signoff run`` on the engine and then on the quad, and
+ran every own check (``make checks``), all at 8 flow threads.
+
+The clone started at commit ``2e50b0f``. Its engine stages ran there
+(``make mte_engine-gds mte_engine-views``, 57 minutes). The clone was
+then brought to ``525f03a`` for the engine's sign-off run and to
+``ad5ac78`` for the quad's stages and the rest of ``make signoff``; the
+quad's flow was restarted once, from its power grid stage, for a comment
+in ``flow/pdn_quad.tcl``. None of these commits changed a source of the
+engine's stages. The engine's databases, netlist and views came out byte
+for byte those of its fifth pass, and the quad's final database and
+netlist byte for byte those of its fifth pass in the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``signoff run`` on ``mte_engine``
+     - ``SIGNOFF PASS``, 28 checks passed
+   * - ``signoff run`` on ``mte_quad``
+     - ``SIGNOFF PASS``, 29 checks passed, the outline goal included
+   * - own checks
+     - all 30 pass (below)
+   * - ``runs/signoff.csv``
+     - written by both runs (``--record``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine
+     - quad
+   * - setup at SS (ps)
+     - +2.5
+     - +10.7
+   * - hold at SS / TT / FF (ps)
+     - +23.8 / +12.8 / +5.6
+     - +33.8 / +22.8 / +13.3
+   * - port register skew, func (ps, at most 44.45)
+     - 29.4
+     - 22.5
+   * - worst signal slew at SS (ps)
+     - 307.2
+     - 244.9
+   * - static drop VDD / VSS (%)
+     - 0.38 / 0.34 (at most 0.4)
+     - 1.20 / 1.00 (at most 1.6)
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - placed cells, cell area (um2)
+     - 46,487, 6,842.7
+     - 34,549, 6,106.0
+   * - die area (um2)
+     - 22,381.6 (at most 22,382)
+     - 106,999.0 (at most 107,000)
+   * - power in the workload at TT (mW)
+     - 55.2
+     - 229.4 with the four engines
+
+The own checks printed (``make checks``, 4 threads)::
+
+  CHECK scan-mte_engine PASS 11 chains, 7704 flops, 700 to 701 long, 957 shifts, 1 reset synchronizer stages passed
+  CHECK scan-mte_quad PASS 57 chains, 39188 flops, 89 to 701 long, 957 shifts, 8 reset synchronizer stages passed
+  CHECK xprop PASS 16 control groups known in all 64 cycles after both resets, 14 unknown before
+  CHECK latency PASS 3 to 3 cycles over 32 source, target and vc pairs, limit 4
+  CHECK figures-mte_engine PASS 6_final.odb: SLVT 4.7% of 46487 cells, utilization 61.1%
+  CHECK figures-mte_quad PASS 6_final.odb: SLVT 4.6% of 34549 cells, utilization 90.0% (37.3% outside the partitions),
+    2 plain channels up to 4.344 um with 1 logic cells in them
+  CHECK clock PASS clk 39151 sinks, insertion 532.6 ps, skew 86.2 ps; reg_clk 89 sinks, insertion 70.4 ps, skew 2.9 ps
+  CHECK flat-func PASS func: setup ss 2.5 ps, hold ss 23.7 ps, setup ff 193.4 ps, hold ff 3.3 ps
+  CHECK flat-shift PASS shift: setup ss 715.9 ps, hold ss 31.2 ps, setup ff 798.4 ps, hold ff 5.6 ps
+  CHECK power-sources PASS 399 feed points match build/flow/mte_quad/bumps.tsv
+  CHECK pins PASS 3623 pins: 512 of the partition, 2048 in 4 copies with 1068 spine links, 1063 of the quad
+  CHECK level-drop PASS VDD 1.15% + 0.38% = 1.53%, VSS 1.31% + 0.34% = 1.65% (quad on the engine pins + engine,
+    at most 2%); 256 engine M6 pins reached from M7, 55.23 mW per engine spread by cells
+  CHECK cells-mte_engine-6_final PASS 315288 instances in 18 kinds, 46487 without taps, end caps, fillers and macros
+  CHECK cells-mte_quad-6_final PASS 341682 instances in 17 kinds, 34549 without taps, end caps, fillers and macros
+
+The cell kinds of the other stages passed as well (runs, Cell kinds: what
+the flow adds to the synthesized netlist). The whole ``make signoff`` ran
+from 08:37 to 09:18 after the flows; the engine's flow took 57 minutes,
+the quad's 80 minutes from synthesis to GDS.
+
+What stays open is one pending row, ``level-drop``: sign-off's drop
+analysis gives each engine copy's whole current to the V6 stacks at its
+centre line and cannot spread it over the copy's supply pins, so the
+level-drop check stands in for the drop between the levels. The engine's
+worst signal slew, 307.2 ps at SS against the kit's 320 ps, was not
+worked on. The SRAM macros have one typical Liberty view each, so their
+timing, power and drop figures are estimates. The two mutant survivors are
+given in runs, Mutant survivors.
