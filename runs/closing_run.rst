@@ -94,5 +94,11 @@ centre line and cannot spread it over the copy's supply pins, so the
 level-drop check stands in for the drop between the levels. The engine's
 worst signal slew, 307.2 ps at SS against the kit's 320 ps, was not
 worked on. The SRAM macros have one typical Liberty view each, so their
-timing, power and drop figures are estimates. The two mutant survivors are
-given in runs, Mutant survivors.
+timing, power and drop figures are estimates. The mutant survivors stay
+open: the engine's survivor 16 (a descriptor bit that is never read back)
+and the quad's survivor 90 (an owed-acknowledgement age compare) are
+neither killed by a test nor proved equivalent.
+
+``make handoff`` then ran in the same clone and wrote its 34 files with
+their manifest. ``signoff run --release`` ran on both levels afterwards
+(runs, Closing run, release).
