@@ -100,5 +100,18 @@ and the quad's survivor 90 (an owed-acknowledgement age compare) are
 neither killed by a test nor proved equivalent.
 
 ``make handoff`` then ran in the same clone and wrote its 34 files with
-their manifest. ``signoff run --release`` ran on both levels afterwards
-(runs, Closing run, release).
+their manifest.
+
+Release
+-------
+
+``signoff run --release`` then ran on both levels in the same clone, with
+the pending list that holds only the ``level-drop`` row::
+
+  SIGNOFF PASS mte_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mte_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both include the ``record`` check against the figures that the closing
+run wrote into ``runs/signoff.csv``. The quad's run noted survivor 90 of
+its control mutants (``rtl/mte_responder.sv`` line 278, the compare
+``owed_kept == 4'(entry)`` stuck at 1) within its 95%.
