@@ -15,13 +15,14 @@ include mk/pins.mk
 include mk/power.mk
 include mk/cells.mk
 include mk/handoff.mk
+include mk/formal.mk
 
 .PHONY: all test function early signoff
 
 all: mte_engine-repair mte_quad-repair
 
 # continuous integration
-test: function flow-ci early
+test: function flow-ci early check-mutants check-mutants-case
 
 function:
 	$(SIGNOFF) run signoff/mte_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_quad

@@ -669,10 +669,6 @@ Open items
    * - item
      - state
      - run
-   * - quad mutant 90
-     - an owed-acknowledgement age compare that survives and looks
-       equivalent
-     - Closing run, quad sign-off ``mutants``
    * - SRAM macros
      - one typical Liberty view each, derated by 10%, so timing, power
        and drop figures that rest on them are estimates

@@ -250,6 +250,16 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,843 engine, 6,106 quad
+   * - mutant survivors: engine 16 and quad 90 proved unobservable (``make check-mutants``), and both cases disproved
+     - see README
+     - RTL
+     - proof
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -262,8 +272,9 @@ Quad third pass: detailed route, two ECO rounds, GDS and sign-off, and
 Engine fifth pass: one register moved onto its leaf in the first ECO round,
 Quad fourth pass: bump grid for the lumped engines, ECO buffers without
 HB cells, partition-input hold, Quad fifth pass: engine-input hold from flat
-timing, repeaters at the repair stage, fixed outline, Closing run, and
-Cell kinds: what the flow adds to the synthesized netlist. ``mte_quad_assembled.png`` is the
+timing, repeaters at the repair stage, fixed outline, Closing run,
+Cell kinds: what the flow adds to the synthesized netlist, and Mutant
+survivors. ``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's
 final database of its fourth pass with its M7 and M9 wiring.

@@ -94,10 +94,11 @@ centre line and cannot spread it over the copy's supply pins, so the
 level-drop check stands in for the drop between the levels. The engine's
 worst signal slew, 307.2 ps at SS against the kit's 320 ps, was not
 worked on. The SRAM macros have one typical Liberty view each, so their
-timing, power and drop figures are estimates. The mutant survivors stay
-open: the engine's survivor 16 (a descriptor bit that is never read back)
-and the quad's survivor 90 (an owed-acknowledgement age compare) are
-neither killed by a test nor proved equivalent.
+timing, power and drop figures are estimates. The mutant survivors were
+open at this run: the engine's survivor 16 (a descriptor bit that is
+never read back) and the quad's survivor 90 (an owed-acknowledgement age
+compare) were neither killed by a test nor proved equivalent. Both were
+later proved unobservable (runs, Mutant survivors).
 
 ``make handoff`` then ran in the same clone and wrote its 34 files with
 their manifest.

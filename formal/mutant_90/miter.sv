@@ -1,0 +1,178 @@
+module mutant_90_miter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [6:0]   node_id,
+  input  logic [7:0]   notify_delay,
+  input  logic         rdq_push,
+  input  logic [6:0]   rdq_node,
+  input  logic [19:0]  rdq_tag,
+  input  logic [9:0]   rdq_source_addr,
+  input  logic [10:0]  rdq_length,
+  input  logic [9:0]   rdq_target_addr,
+  input  logic         rej_push,
+  input  logic [6:0]   rej_node,
+  input  logic [19:0]  rej_tag,
+  input  logic [2:0]   rej_reason,
+  input  logic [3:0]   rej_ring,
+  input  logic [3:0]   rej_session,
+  input  logic [10:0]  rej_credits,
+  input  logic         ack_push,
+  input  logic [6:0]   ack_node,
+  input  logic [19:0]  ack_tag,
+  input  logic         resp_grant,
+  input  logic         resp_rvalid,
+  input  logic [127:0] resp_rdata,
+  input  logic         vc1_ready,
+  input  logic [6:0]   pig_node,
+  input  logic         pig_ack_take,
+  input  logic         credit_due,
+  input  logic [6:0]   credit_due_node
+);
+
+  typedef struct packed {
+    logic         rdq_full;
+    logic         rej_full;
+    logic         ack_full;
+    logic         resp_req;
+    logic [9:0]   resp_addr;
+    logic         vc1_valid;
+    logic [127:0] vc1_flit;
+    logic         vc1_last;
+    logic         vc1_header;
+    logic [6:0]   vc1_node;
+    logic         pig_ack_valid;
+    logic [19:0]  pig_ack_tag;
+  } ports_t;
+
+  ports_t original;
+  ports_t mutated;
+
+  mte_responder u_original (
+    .clk, .rst_n, .scan_en, .node_id, .notify_delay,
+    .rdq_push, .rdq_node, .rdq_tag, .rdq_source_addr, .rdq_length, .rdq_target_addr, .rdq_full(original.rdq_full),
+    .rej_push, .rej_node, .rej_tag, .rej_reason, .rej_ring, .rej_session, .rej_credits, .rej_full(original.rej_full),
+    .ack_push, .ack_node, .ack_tag, .ack_full(original.ack_full),
+    .resp_req(original.resp_req), .resp_addr(original.resp_addr), .resp_grant, .resp_rvalid, .resp_rdata,
+    .vc1_valid(original.vc1_valid), .vc1_flit(original.vc1_flit), .vc1_last(original.vc1_last),
+    .vc1_header(original.vc1_header), .vc1_node(original.vc1_node), .vc1_ready,
+    .pig_node, .pig_ack_valid(original.pig_ack_valid), .pig_ack_tag(original.pig_ack_tag), .pig_ack_take,
+    .credit_due, .credit_due_node
+  );
+
+  mte_responder_mutated u_mutated (
+    .clk, .rst_n, .scan_en, .node_id, .notify_delay,
+    .rdq_push, .rdq_node, .rdq_tag, .rdq_source_addr, .rdq_length, .rdq_target_addr, .rdq_full(mutated.rdq_full),
+    .rej_push, .rej_node, .rej_tag, .rej_reason, .rej_ring, .rej_session, .rej_credits, .rej_full(mutated.rej_full),
+    .ack_push, .ack_node, .ack_tag, .ack_full(mutated.ack_full),
+    .resp_req(mutated.resp_req), .resp_addr(mutated.resp_addr), .resp_grant, .resp_rvalid, .resp_rdata,
+    .vc1_valid(mutated.vc1_valid), .vc1_flit(mutated.vc1_flit), .vc1_last(mutated.vc1_last),
+    .vc1_header(mutated.vc1_header), .vc1_node(mutated.vc1_node), .vc1_ready,
+    .pig_node, .pig_ack_valid(mutated.pig_ack_valid), .pig_ack_tag(mutated.pig_ack_tag), .pig_ack_take,
+    .credit_due, .credit_due_node
+  );
+
+  `define SAME(name) assert (u_original.name == u_mutated.name)
+
+  always_comb begin
+    // the receive unit never pushes while eight acknowledgements are owed, as the environment task proves
+    assume (!(ack_push && original.ack_full));
+
+    assert (original == mutated);
+
+    // read queue and store reads
+    for (int entry = 0; entry < 4; entry++) begin
+      `SAME(read_node[entry]);
+      `SAME(read_tag[entry]);
+      `SAME(read_source[entry]);
+      `SAME(read_length[entry]);
+      `SAME(read_target[entry]);
+    end
+    `SAME(read_head);
+    `SAME(read_tail);
+    `SAME(read_count);
+    `SAME(stream_index);
+    `SAME(unstreamed);
+    `SAME(granted);
+    `SAME(stream_left);
+    `SAME(ahead_count);
+    `SAME(stream_addr);
+
+    // reject queue
+    `SAME(reject_head);
+    `SAME(reject_tail);
+    `SAME(reject_count);
+    `SAME(g_reject[0].node);
+    `SAME(g_reject[0].tag);
+    `SAME(g_reject[0].reason);
+    `SAME(g_reject[0].ring);
+    `SAME(g_reject[0].session);
+    `SAME(g_reject[0].credits);
+    `SAME(g_reject[0].u_entry_gate.u_icg.enabled);
+    `SAME(g_reject[1].node);
+    `SAME(g_reject[1].tag);
+    `SAME(g_reject[1].reason);
+    `SAME(g_reject[1].ring);
+    `SAME(g_reject[1].session);
+    `SAME(g_reject[1].credits);
+    `SAME(g_reject[1].u_entry_gate.u_icg.enabled);
+    `SAME(g_reject[2].node);
+    `SAME(g_reject[2].tag);
+    `SAME(g_reject[2].reason);
+    `SAME(g_reject[2].ring);
+    `SAME(g_reject[2].session);
+    `SAME(g_reject[2].credits);
+    `SAME(g_reject[2].u_entry_gate.u_icg.enabled);
+    `SAME(g_reject[3].node);
+    `SAME(g_reject[3].tag);
+    `SAME(g_reject[3].reason);
+    `SAME(g_reject[3].ring);
+    `SAME(g_reject[3].session);
+    `SAME(g_reject[3].credits);
+    `SAME(g_reject[3].u_entry_gate.u_icg.enabled);
+
+    // read-ahead buffer
+    `SAME(ahead_filled);
+    `SAME(head_filled);
+    `SAME(read_pointer);
+    `SAME(fill_pointer);
+    `SAME(g_ahead[0].flit);
+    `SAME(g_ahead[0].u_entry_gate.u_icg.enabled);
+    `SAME(g_ahead[1].flit);
+    `SAME(g_ahead[1].u_entry_gate.u_icg.enabled);
+    `SAME(g_ahead[2].flit);
+    `SAME(g_ahead[2].u_entry_gate.u_icg.enabled);
+    `SAME(g_ahead[3].flit);
+    `SAME(g_ahead[3].u_entry_gate.u_icg.enabled);
+
+    // link and notify packets
+    `SAME(choice);
+    `SAME(header_node);
+    `SAME(in_payload);
+    `SAME(packet_left);
+    `SAME(head_final);
+    `SAME(prefer_short);
+    `SAME(due);
+    `SAME(due_node);
+    `SAME(notify_pause);
+
+    // owed acknowledgements
+    // An entry at or above the count is free, and the mutant writes the new acknowledgement into the last free
+    // one as well, so the entries agree only below the count.
+    `SAME(owed_count);
+    `SAME(owed_removed);
+    `SAME(owed_aged);
+    assert (u_original.owed_count <= 4'd8);
+    assert ((u_original.owed_removed & (u_original.owed_removed - 1'b1)) == '0);
+    assert (!u_original.owed_aged || u_original.owed_count != '0);
+    for (int entry = 0; entry < 8; entry++) begin
+      assert (!u_original.owed_removed[entry] || 4'(entry) < u_original.owed_count);
+      if (4'(entry) < u_original.owed_count) begin
+        `SAME(owed_node[entry]);
+        `SAME(owed_tag[entry]);
+        `SAME(owed_age[entry]);
+      end
+    end
+  end
+
+endmodule

@@ -60,7 +60,13 @@ Closed:
 - The self-checking testbench with its reference model: the workload gives
   1000 delivery flits per 1000 cycles each way, and coverage is 99.6% of
   lines and 98.9% of branches. Mutants: engine 29 of 30
-  and 20 of 20, quad 30 of 30 and 19 of 20, against 85%.
+  and 20 of 20, quad 30 of 30 and 19 of 20, against 85%. The two
+  survivors are proved unobservable by `make check-mutants` (runs, Mutant
+  survivors): the engine's survivor 16 inverts a descriptor bit whose
+  forward cone of 907 nets reaches no port, and the quad's survivor 90
+  differs only on a push while eight acknowledgements are owed, which
+  k-induction shows the engine never makes. Sign-off still counts them as
+  survivors, since no bench test can see them.
 - Hand-off: `make handoff` writes the GDS, LEF, netlist, SPEF per corner,
   SDC per mode and Liberty of both levels, the pin order and the flat
   timing reports with the joined parasitics (the Abadan-MTE integration
@@ -76,10 +82,6 @@ Open:
   copy's current where the engine's cells draw it: 1.15% VDD and 1.31%
   VSS at the engines' pins, 1.53% and 1.65% with the engine's own drop,
   against 2% per rail (closing run).
-- The mutant survivors: the engine's survivor 16 inverts a descriptor bit
-  that the plan ignores and that cannot be read back, and the quad's
-  survivor 90 is an owed-acknowledgement age compare that looks
-  equivalent. Neither is killed by a test or proved equivalent yet.
 - The SRAM macros have one typical Liberty view each (derated by 10% in
   both directions), so the timing, power and drop figures that rest on
   them are estimates.
@@ -114,7 +116,7 @@ Open:
 | signal slew | 320 ps (kit) | engine 307.2 ps, quad 244.9 ps at SS | both sign-off runs of the closing run |
 | static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
 | power | | engine 55.2 mW, quad with its four engines 229.4 mW, in the workload at TT | both sign-off runs of the closing run |
-| mutants | 85% | engine 96.7% and 100%, quad 100% and 95% (one survivor each, open) | both sign-off runs of the closing run |
+| mutants | 85% | engine 96.7% and 100%, quad 100% and 95% (one survivor each, proved unobservable by `make check-mutants`) | both sign-off runs of the closing run; the proofs in runs, Mutant survivors |
 | coverage | 90% lines and branches | quad 99.6% and 98.9%, engine 99.5% and 98.8% | both sign-off runs of the closing run |
 
 ## Release
@@ -134,17 +136,18 @@ in the same clone wrote the 34 hand-off files.
 The flow is the project's own Yosys and OpenROAD Tcl, one script per
 stage with a saved database, driven by make. It needs the tools of the
 machine image: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME`, and the
+Icarus Verilog, KLayout, SymbiYosys (`sby`) with Yices for the mutant
+proofs, the ASAP7 platform under `$FLOW_HOME`, and the
 sign-off command `signoff`, which is the project's sign-off. `make model`
 installs the Debian package `rumur` when it is missing.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants` on the quad and `lock,design,bench` on the engine, the engine's flow through global placement with the floorplan check, `signoff run --early` on both levels, and the mutant proofs with their cases (`make check-mutants check-mutants-case`) |
 | `make mte_engine-repair`, `make mte_quad-repair` | a level through placement and repair; any stage alone as `LEVEL-STAGE`, or again from the previous database as `redo-LEVEL-STAGE` |
 | `make mte_engine-abstract` | the engine's LEF and Liberty views for the quad |
 | `make signoff` | both levels to GDS and their views, `signoff run` on the engine and then the quad (each redone only when what it reads has changed), then `make checks`; it fails if a verdict is neither PASS nor OPEN or a check fails. `SIGNOFF_RECORD=--record` writes the runs' figures into `runs/signoff.csv` |
-| `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing, the quad's sign-off feed points against its bumps, pin order, the drop at the engines' pins and the cell kinds |
+| `make checks` | the project's own checks on what the flow has built: scan shift through every chain, four-state reset, spine latency, placement figures, clock insertion and skew, flat timing, the quad's sign-off feed points against its bumps, pin order, the drop at the engines' pins, the cell kinds and the proofs that the two mutant survivors are unobservable |
 | `make check-cases` | each own check run on its bad input in `tests/cases`, which it must fail |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, with a manifest |
 | `make pin-order`, `make flat-reports`, `make cell-kinds` | the pin order files, the flat timing reports and the table of cells by kind and stage |
