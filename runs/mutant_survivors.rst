@@ -96,8 +96,9 @@ depth 4, since a count of nine or more is then reachable.
 Results
 -------
 
-``make check-mutants check-mutants-case`` on the commit that brought
-these files in (the commit is named in the README), 80 s in all::
+``make check-mutants check-mutants-case`` on the files of commit
+``8ec884a``, 80 s in all, and again in its CI run (``make test``, which
+passed), with the same verdicts::
 
   CHECK mutant-16 PASS no port in the cone of the inverted bit, 907 nets: 128 register file bits and
     desc_rdata[25], u_desc_ring.desc_rdata[25], u_desc_ring.flipped_bit, u_desc_ring.u_ring_low.read_data[25],

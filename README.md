@@ -62,7 +62,7 @@ Closed:
   lines and 98.9% of branches. Mutants: engine 29 of 30
   and 20 of 20, quad 30 of 30 and 19 of 20, against 85%. The two
   survivors are proved unobservable by `make check-mutants` (runs, Mutant
-  survivors): the engine's survivor 16 inverts a descriptor bit whose
+  survivors, commit `8ec884a`): the engine's survivor 16 inverts a descriptor bit whose
   forward cone of 907 nets reaches no port, and the quad's survivor 90
   differs only on a push while eight acknowledgements are owed, which
   k-induction shows the engine never makes. Sign-off still counts them as
