@@ -250,6 +250,16 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,843 engine, 6,106 quad
+   * - engine slew trial: repeaters at the repair stage on nets with 50 ps of room, held to 150 ps; worst slew 307.2 to 306.4 ps, not taken
+     - ``e6a6405`` with two lines
+     - engine
+     - GDS
+     - +1.2
+     - 0
+     - +28.8 / +5.4
+     - 0
+     - 0 (router)
+     - 6,923
    * - mutant survivors: engine 16 and quad 90 proved unobservable (``make check-mutants``), and both cases disproved
      - see README
      - RTL
@@ -273,8 +283,8 @@ Engine fifth pass: one register moved onto its leaf in the first ECO round,
 Quad fourth pass: bump grid for the lumped engines, ECO buffers without
 HB cells, partition-input hold, Quad fifth pass: engine-input hold from flat
 timing, repeaters at the repair stage, fixed outline, Closing run,
-Cell kinds: what the flow adds to the synthesized netlist, and Mutant
-survivors. ``mte_quad_assembled.png`` is the
+Cell kinds: what the flow adds to the synthesized netlist, Mutant
+survivors, and Engine slew trial: repeaters at the repair stage. ``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's
 final database of its fourth pass with its M7 and M9 wiring.

@@ -91,7 +91,12 @@ Open:
   hold at FF reads +3.3 ps against a target of 5 ps (runs, Quad fifth
   pass).
 - The engine's worst signal slew, 307.2 ps at SS against the kit's
-  320 ps, was not worked on.
+  320 ps. A trial with the quad's repeaters at the repair stage lowered
+  the pins over 250 ps from 243 to 132 but left the worst at 306.4 ps
+  and cost 1.3 ps of setup, since the worst nets grow after placement,
+  with hold cells and routed wire; it was not taken (runs, Engine slew
+  trial: repeaters at the repair stage). A slew bound in the engine's ECO
+  rounds is the planned cure and was not run.
 - `make handoff` never rebuilds a flow output that is out of date, so the
   flow is brought up to date first (`make views`).
 
