@@ -116,3 +116,33 @@ Both include the ``record`` check against the figures that the closing
 run wrote into ``runs/signoff.csv``. The quad's run noted survivor 90 of
 its control mutants (``rtl/mte_responder.sv`` line 278, the compare
 ``owed_kept == 4'(entry)`` stuck at 1) within its 95%.
+
+Rebuild with signoff 1.6d
+-------------------------
+
+On a new machine, with an empty build folder and signoff 1.6d installed,
+``make signoff`` ran again in a clean clone of ``5473092`` (the flow and
+design sources of the closing run), from 15:02 to 18:16 at 8 flow
+threads: the engine's flow took 48 minutes to GDS, and the engine's
+views are written one corner to a session, so its fast view carries
+the fast clock-to-output (``core_rsp_valid`` 273 ps in the FF view
+against 427 ps in the SS view, at the first index of each table).
+
+::
+
+  SIGNOFF PASS mte_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mte_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  CHECK flat-func PASS func: setup ss 2.5 ps, hold ss 23.7 ps, setup ff 193.4 ps, hold ff 3.3 ps
+  CHECK flat-shift PASS shift: setup ss 715.9 ps, hold ss 31.2 ps, setup ff 798.4 ps, hold ff 5.6 ps
+  CHECK level-drop PASS VDD 1.15% + 0.38% = 1.53%, VSS 1.31% + 0.34% = 1.65% (quad on the engine pins + engine,
+    at most 2%); 256 engine M6 pins reached from M7, 55.23 mW per engine spread by cells
+
+All 30 own checks of that commit passed (the two mutant proofs came
+later and ran on their own), and both ``record`` checks
+found the figures of ``runs/signoff.csv``: the same cell counts,
+slacks, power and drops as the closing run. The quad's ``ir`` check of
+1.6d still gives each engine copy its whole 55.23 mW as the power of
+the engine instance and reads the same 1.20% on VDD and 1.00% on VSS, so
+the ``level-drop`` row stays open with its reason brought up to date.
+The databases of the two builds were not compared byte for byte, since
+the first build is gone with its machine.
