@@ -31,7 +31,12 @@ The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), and the
 outline of both levels with it. The figures below come from the closing
 run (runs, Closing run): `make signoff` from a clean clone of commit
 `ad5ac78` with an empty build folder, which rebuilt both levels from RTL to
-GDS and views and ran `signoff run` on each and every own check.
+GDS and views and ran `signoff run` on each and every own check. On a
+new machine with signoff 1.6d, the same `make signoff` in a clean clone
+of `5473092` (the same flow and design sources) gave the same figures,
+with the engine's run at 29 checks and the quad's at 30, since the
+record check now compares `runs/signoff.csv` (runs, Closing run, Rebuild
+with signoff 1.6d).
 
 Closed:
 
@@ -81,7 +86,9 @@ Open:
   drop low. The project's `make check-level-drop` stands in, with each
   copy's current where the engine's cells draw it: 1.15% VDD and 1.31%
   VSS at the engines' pins, 1.53% and 1.65% with the engine's own drop,
-  against 2% per rail (closing run).
+  against 2% per rail (closing run). Tried again with signoff 1.6d: its
+  drop analysis still sets each copy's whole power on the engine
+  instance and reads the same figures.
 - The SRAM macros have one typical Liberty view each (derated by 10% in
   both directions), so the timing, power and drop figures that rest on
   them are estimates.
@@ -126,9 +133,13 @@ Open:
 
 ## Release
 
-Release 1.0 is the commit that carries this README, whose flow and
-design sources are those of the closing run (`ad5ac78`); the later
-commits add the run records, documents and the pending list. In the
+Release 1.0 is commit `5473092`, whose flow and design sources are
+those of the closing run (`ad5ac78`); the commits before it add the run
+records, documents and the pending list. The commits after it add the
+mutant proofs (`formal/`, `make check-mutants`), the record of the
+engine slew trial and that of the rebuild with signoff 1.6d, and bring
+the `level-drop` row's reason up to date; none changes a flow or design
+source. In the
 clone of the closing run, with this pending list, `signoff run --release` gave `SIGNOFF PASS` on both levels:
 the engine with 29 checks passed and the quad with 30, each including the
 comparison with `runs/signoff.csv` (runs, Closing run). The pending list
