@@ -138,7 +138,7 @@ those of the closing run (`ad5ac78`); the commits before it add the run
 records, documents and the pending list. The commits after it add the
 mutant proofs (`formal/`, `make check-mutants`), the record of the
 engine slew trial and that of the rebuild with signoff 1.6d, and bring
-the `level-drop` row's reason up to date; none changes a flow or design
+the `level-drop` row's reason up to date; none changes a design source or
 source. In the
 clone of the closing run, with this pending list, `signoff run --release` gave `SIGNOFF PASS` on both levels:
 the engine with 29 checks passed and the quad with 30, each including the
