@@ -139,7 +139,7 @@ records, documents and the pending list. The commits after it add the
 mutant proofs (`formal/`, `make check-mutants`), the record of the
 engine slew trial and that of the rebuild with signoff 1.6d, and bring
 the `level-drop` row's reason up to date; none changes a design source or
-source. In the
+a flow stage. In the
 clone of the closing run, with this pending list, `signoff run --release` gave `SIGNOFF PASS` on both levels:
 the engine with 29 checks passed and the quad with 30, each including the
 comparison with `runs/signoff.csv` (runs, Closing run). The pending list
