@@ -146,3 +146,11 @@ the engine instance and reads the same 1.20% on VDD and 1.00% on VSS, so
 the ``level-drop`` row stays open with its reason brought up to date.
 The databases of the two builds were not compared byte for byte, since
 the first build is gone with its machine.
+
+``signoff run --release`` with 1.6d then ran on both levels in the same
+clone, brought to ``54a04ea`` (the pending list with the updated
+``level-drop`` reason; no flow or design source changed), each with its
+own output folder::
+
+  SIGNOFF PASS mte_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mte_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults

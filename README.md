@@ -145,7 +145,10 @@ the engine with 29 checks passed and the quad with 30, each including the
 comparison with `runs/signoff.csv` (runs, Closing run). The pending list
 keeps one row open, `level-drop`, which names a limit of the sign-off
 command rather than a miss of the design (Status, Open). `make handoff`
-in the same clone wrote the 34 hand-off files.
+in the same clone wrote the 34 hand-off files. With signoff 1.6d, `signoff run --release` on the rebuild of
+`5473092`, with the pending list of `54a04ea`, again gave `SIGNOFF PASS`
+on both levels (engine 29, quad 30; runs, Closing run, Rebuild with
+signoff 1.6d).
 
 ## Building
 
