@@ -16,6 +16,7 @@ include mk/power.mk
 include mk/cells.mk
 include mk/handoff.mk
 include mk/formal.mk
+include mk/eco.mk
 
 .PHONY: all test function early signoff
 
@@ -40,7 +41,8 @@ early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
 # even under make -n, and with -k, so that a failing check leaves the others to run.
 SIGNOFF_CHECKS = $(MAKE) --no-print-directory -k checks
 # A change to the pending list alone leaves a run as it is, since the list changes only the verdict.
-SIGNOFF_SOURCES := $(filter-out signoff/pending,$(wildcard rtl/* tb/* models/* constraints/* designs/* signoff/*)) \
+# The files of later releases' ECOs are left out, so that they leave release 1.0's runs as they are.
+SIGNOFF_SOURCES := $(filter-out signoff/pending %_eco1.toml %_eco1.sdc,$(wildcard rtl/* tb/* models/* constraints/* designs/* signoff/*)) \
   doc/plan.rst mk/flow.mk
 
 $(SIGNOFF_BUILD)/run/mte_engine/report.json: $(call content,$(SIGNOFF_SOURCES)) $(FLOW_BUILD)/mte_engine/1_synth.v \

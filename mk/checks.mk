@@ -5,6 +5,7 @@ STA ?= sta
 IVERILOG ?= iverilog
 VVP ?= vvp
 PYTHON ?= python3
+CHECK_QUAD_CONFIG ?= signoff/mte_quad.toml
 
 # The checks judge what the flow has built and never start a flow stage, so no flow output is a prerequisite.
 # Each takes the latest database there is, and fails when there is none.
@@ -27,7 +28,7 @@ checks: check-scan check-xprop check-latency check-figures check-flat check-powe
 # the quad's sign-off feed points against the power stage's bumps
 check-power-sources:
 	@scripts/run_check.sh power-sources 60 $(CHECK_BUILD)/power_sources.log \
-	  $(PYTHON) scripts/power_sources.py --bumps $(FLOW_BUILD)/mte_quad/bumps.tsv --config signoff/mte_quad.toml
+	  $(PYTHON) scripts/power_sources.py --bumps $(FLOW_BUILD)/mte_quad/bumps.tsv --config $(CHECK_QUAD_CONFIG)
 
 # scan shift through every chain
 check-scan: check-scan-mte_engine check-scan-mte_quad

@@ -147,6 +147,9 @@ endif
 endif
 $(foreach file,$(HANDOFF_PIN_ORDER),$(eval $(call handoff_copy,pins/$(notdir $(file)),$(file),pin-order)))
 
+# constraints that a later release's ECO adds beside each level's own, handed off as they are
+$(foreach file,$(HANDOFF_EXTRA_SDC),$(eval $(call handoff_copy,constraints/$(notdir $(file)),$(file),)))
+
 # manifest
 $(HANDOFF_BUILD)/MANIFEST: $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_NAMES)) mk/handoff.mk
 	@printf '%s\t%s\t%s\n' file rule from > $@.tmp
