@@ -35,7 +35,7 @@ proc pins_over {limit} {
 proc db_net {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} { return NULL }
-  return [$::block findNet [get_full_name $net]]
+  return [sta::sta_to_db_net $net]
 }
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -85,7 +85,9 @@ $(ECO1_ENGINE)/lef.same: $(ECO1_ENGINE)/mte_engine.lef $(ECO1_RELEASED_ENGINE)/m
 	touch $@
 
 # the quad
-$(ECO1_QUAD)/6_final.def: $(addprefix $(ECO1_RELEASED_QUAD)/,$(ECO1_QUAD_LINKS))
+# The stages' side files (bumps.tsv, scan_chains.txt) have no rule of their own, so the links wait for the final
+# database and its parasitics, which come after them.
+$(ECO1_QUAD)/6_final.def: $(addprefix $(ECO1_RELEASED_QUAD)/,6_final.def $(foreach corner,$(FLOW_SPEF_CORNERS),6_final_$(corner).spef))
 	@mkdir -p $(@D)
 	$(foreach file,$(ECO1_QUAD_LINKS),ln -sfn $(abspath $(ECO1_RELEASED_QUAD)/$(file)) $(@D)/$(file) &&) true
 $(ECO1_QUAD)/6_final.gds: $(ECO1_QUAD)/6_final.def $(ECO1_ENGINE)/6_final.gds $(ECO1_ENGINE)/lef.same $(call content,flow/gds.py)

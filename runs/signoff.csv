@@ -13,6 +13,20 @@ mte_engine,setup_slack_ns,0.002458
 mte_engine,synth_cells,33543
 mte_engine,timed_endpoints,30669
 mte_engine,wire_length_um,412769
+mte_engine_eco1,bench_cycles,8159
+mte_engine_eco1,bench_flits_per_kcycle,1000
+mte_engine_eco1,cell_area_um2,6880.75
+mte_engine_eco1,core_area_um2,22096.3
+mte_engine_eco1,die_area_um2,22381.6
+mte_engine_eco1,excepted_endpoints,0
+mte_engine_eco1,exceptions,3
+mte_engine_eco1,hold_slack_ns,0.008873
+mte_engine_eco1,period_ns,0.889
+mte_engine_eco1,power_mw,55.2438
+mte_engine_eco1,setup_slack_ns,0.00259
+mte_engine_eco1,synth_cells,33543
+mte_engine_eco1,timed_endpoints,30669
+mte_engine_eco1,wire_length_um,414131
 mte_quad,bench_cycles,8159
 mte_quad,bench_flits_per_kcycle,1000
 mte_quad,cell_area_um2,6105.97

@@ -171,6 +171,9 @@ installs the Debian package `rumur` when it is missing.
 | `make handoff` | the hand-off views of both levels into `build/handoff`, with a manifest |
 | `make pin-order`, `make flat-reports`, `make cell-kinds` | the pin order files, the flat timing reports and the table of cells by kind and stage |
 | `make model` | the two Murphi models of the protocol (outside CI, about nine minutes) |
+| `make eco1` | release 1.1: the engine's slew ECO on its released final database (two rounds, fill, parasitics, GDS, views) and the released quad streamed again with the new engine, under `build/eco1` |
+| `make signoff-eco1` | release 1.1: `signoff run` on `mte_engine_eco1` and then `mte_quad_eco1`, and the own checks on the ECO's build (`make eco1-checks`) |
+| `make eco1-handoff` | the hand-off views of release 1.1 into `build/eco1/handoff`, with the ECO's constraint files |
 
 Build results go to `build/`, which may be a link to a kept folder. A
 stage is redone when the content of one of its sources changes. Every
