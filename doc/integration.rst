@@ -660,6 +660,17 @@ the source of every file.
        at SS and hold at FF in each mode, for the worst paths, the
        diagonal path, the core ports and every copy's port groups
 
+Release 1.1 carries the engine of the slew ECO (runs, Release 1.1: slew
+ECO on the engine) in the released quad. ``make eco1-handoff`` writes the
+same views of release 1.1 to ``build/eco1/handoff/``, from the ECO's
+build, and adds the ECO's constraint files of both levels
+(``mte_engine_eco1.sdc``, ``mte_quad_eco1.sdc``), which bound every
+signal transition to 250 ps and the engine's fanout to 64 beside each
+level's own constraints. The engine's LEF, the pins and the quad's own
+database, netlist and parasitics are those of release 1.0; the engine's
+GDS, netlist, parasitics and Liberty, the quad's GDS and the flat timing
+are new.
+
 Open items
 ----------
 

@@ -189,9 +189,9 @@ if {$hold_before < 0} {
 }
 
 # placement
-# Cells that the round left alone are locked, so that only new and resized cells move. These keep a site free
-# on each side: abutting a register, they took its pin's last access point, and the first run of this round
-# stopped on DRT-1231 at three registers beside new buffers, one after the other.
+# Cells that the round left alone are locked, so that only new and resized cells move, and these keep a site
+# free on each side, so that none takes a neighbour's pin access. The detailed route can still stop on
+# DRT-1231 at a register that no change reached (runs, Release 1.1), which flow/eco_route.sh mends.
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
