@@ -25,11 +25,15 @@ eco1_engine_env = $(mte_engine_ENV) FLOW_RESULTS=$(ECO1_ENGINE) ECO_SDC=constrai
   ECO_HOLD_FLOOR=$(ECO1_HOLD_FLOOR)
 eco1_quad_env = $(mte_quad_ENV) FLOW_RESULTS=$(ECO1_QUAD) FLOW_ENGINE_VIEWS=$(ECO1_ENGINE)
 
+# The own checks and the hand-off run in a make of their own with FLOW_BUILD set to the ECO's folder, where the
+# flow's rules already name these files, so the ECO's rules are left out there.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO1_FLOW)))
+
 # released stages, linked
 ECO1_ENGINE_LINKS := 1_synth.v 6_place.odb 7_repair.odb 8_cts.odb 9_grt.odb 10_route.odb 10_eco.odb 10_eco2.odb \
   scan_chains.txt
 ECO1_QUAD_LINKS := 1_synth.v 6_place.odb 7_repair.odb 8_cts.odb 9_grt.odb 10_route.odb 10_eco.odb 10_eco2.odb \
-  scan_chains.txt bumps.tsv 6_final.odb 6_final.def 6_final.v 6_final.sdc $(foreach corner,$(FLOW_SPEF_CORNERS),6_final_$(corner).spef)
+  scan_chains.txt bumps.tsv 6_final.def 6_final.v 6_final.sdc $(foreach corner,$(FLOW_SPEF_CORNERS),6_final_$(corner).spef)
 
 $(ECO1_ENGINE)/released.odb: $(ECO1_RELEASED_ENGINE)/6_final.odb $(foreach corner,$(FLOW_SPEF_CORNERS),$(ECO1_RELEASED_ENGINE)/6_final_$(corner).spef)
 	@mkdir -p $(@D)
@@ -86,10 +90,12 @@ $(ECO1_ENGINE)/lef.same: $(ECO1_ENGINE)/mte_engine.lef $(ECO1_RELEASED_ENGINE)/m
 
 # the quad
 # The stages' side files (bumps.tsv, scan_chains.txt) have no rule of their own, so the links wait for the final
-# database and its parasitics, which come after them.
+# database and its parasitics, which come after them. The database is copied, since sign-off refuses a frozen
+# start that is the final layout itself.
 $(ECO1_QUAD)/6_final.def: $(addprefix $(ECO1_RELEASED_QUAD)/,6_final.def $(foreach corner,$(FLOW_SPEF_CORNERS),6_final_$(corner).spef))
 	@mkdir -p $(@D)
 	$(foreach file,$(ECO1_QUAD_LINKS),ln -sfn $(abspath $(ECO1_RELEASED_QUAD)/$(file)) $(@D)/$(file) &&) true
+	cp $(ECO1_RELEASED_QUAD)/6_final.odb $(@D)/6_final.odb
 $(ECO1_QUAD)/6_final.gds: $(ECO1_QUAD)/6_final.def $(ECO1_ENGINE)/6_final.gds $(ECO1_ENGINE)/lef.same $(call content,flow/gds.py)
 	$(eco1_quad_env) $(KLAYOUT) -zz -rd design=mte_quad -rd engine_views=$(ECO1_ENGINE) \
 	  -rd def_file=$(@D)/6_final.def -rd gds_file=$@ -r flow/gds.py > $(@D)/12_gds.log 2>&1 || (cat $(@D)/12_gds.log; false)
@@ -100,7 +106,23 @@ $(ECO1_ENGINE)/mte_engine_eco1.png: $(ECO1_ENGINE)/6_final.odb $(call content,ec
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rd def_file=$(@D)/image.def -rd cells_file=$(@D)/image_cells.tsv \
 	  -rd png_file=$@ -r eco/image.py
 
-.PHONY: eco1 eco1-mte_engine eco1-mte_quad eco1-image signoff-eco1 eco1-checks eco1-handoff
+endif
+
+# the quad's database against the released one
+# Sign-off's frozen check refuses a start that equals the final layout, so this check stands in for it on the
+# quad, whose database the ECO leaves as released. The case compares the engine's database with the quad's.
+ECO1_QUAD_START ?= $(ECO1_RELEASED_QUAD)/6_final.odb
+ECO1_QUAD_DATABASE_LOG ?= $(ECO1_BUILD)/checks/quad_database.log
+check-eco1-quad-database:
+	@scripts/run_check.sh eco1-quad-database 600 $(ECO1_QUAD_DATABASE_LOG) sh -c \
+	  'if cmp $(ECO1_QUAD_START) $(ECO1_QUAD)/6_final.odb; then echo "CHECK eco1-quad-database PASS $(ECO1_QUAD)/6_final.odb equals $(ECO1_QUAD_START)"; \
+	  else echo "CHECK eco1-quad-database FAIL $(ECO1_QUAD)/6_final.odb differs from $(ECO1_QUAD_START)"; false; fi'
+check-eco1-quad-database-case:
+	@! $(MAKE) --no-print-directory check-eco1-quad-database ECO1_QUAD_START=$(ECO1_RELEASED_ENGINE)/6_final.odb \
+	  ECO1_QUAD_DATABASE_LOG=$(ECO1_BUILD)/checks/cases/quad_database.log
+
+.PHONY: eco1 eco1-mte_engine eco1-mte_quad eco1-image signoff-eco1 eco1-checks eco1-handoff check-eco1-quad-database \
+  check-eco1-quad-database-case
 eco1-image: $(ECO1_ENGINE)/mte_engine_eco1.png
 eco1-mte_engine: $(ECO1_ENGINE_OUTPUTS) $(ECO1_ENGINE)/lef.same
 eco1-mte_quad: $(ECO1_QUAD)/6_final.gds
@@ -125,7 +147,7 @@ $(ECO1_SIGNOFF)/mte_quad/report.json: $(call content,$(ECO1_SIGNOFF_SOURCES)) $(
 ECO1_CHECKS = $(MAKE) --no-print-directory -k FLOW_BUILD=$(ECO1_FLOW) FLOW_ENGINE_VIEWS=$(ECO1_ENGINE) \
   CHECK_BUILD=$(ECO1_BUILD)/checks SIGNOFF_RUNS=$(ECO1_SIGNOFF) CHECK_QUAD_CONFIG=signoff/mte_quad_eco1.toml
 ECO1_CHECK_TARGETS := check-scan check-xprop check-latency check-figures check-flat check-power-sources check-pins \
-  check-level-drop cell-kinds-mte_quad
+  check-level-drop cell-kinds-mte_quad check-eco1-quad-database
 ECO1_CELL_STAGES := $(filter-out 6_final,$(CELLS_STAGES)) 11_eco1 11_eco2 6_final
 
 eco1-checks:

@@ -270,6 +270,26 @@ come from placement. Records of the deciding runs are beside this file.
      -
      -
      -
+   * - release 1.1: slew ECO on the released engine, two rounds (worst slew 307.2 to 242.8 ps, fanout 120 to 64); engine sign-off PASS
+     - ``7a358a5``
+     - engine
+     - GDS, sign-off
+     - +2.6
+     - 0
+     - +28.6 / +8.9
+     - 0
+     - 0
+     - 6,881
+   * - release 1.1: released quad with the ECO's engine, flat checks; sign-off 29 checks pass, ``frozen`` refuses an unchanged database (``tool:`` row), not signed off
+     - ``7a358a5``
+     - quad
+     - GDS, sign-off
+     - +10.7 quad, +2.7 flat
+     - 0
+     - flat +28.5 / +8.9
+     - 0
+     - 0
+     - 6,106
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -284,7 +304,9 @@ Quad fourth pass: bump grid for the lumped engines, ECO buffers without
 HB cells, partition-input hold, Quad fifth pass: engine-input hold from flat
 timing, repeaters at the repair stage, fixed outline, Closing run,
 Cell kinds: what the flow adds to the synthesized netlist, Mutant
-survivors, and Engine slew trial: repeaters at the repair stage. ``mte_quad_assembled.png`` is the
+survivors, Engine slew trial: repeaters at the repair stage, and Release 1.1: slew ECO on the
+engine. ``mte_engine_eco1.png`` is the engine of release 1.1 with the ECO's buffers in red.
+``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's
 final database of its fourth pass with its M7 and M9 wiring.

@@ -42,3 +42,18 @@ mte_quad,setup_slack_ns,0.010703
 mte_quad,synth_cells,21814
 mte_quad,timed_endpoints,36034
 mte_quad,wire_length_um,412255
+mte_quad_eco1,bench_cycles,8159
+mte_quad_eco1,bench_flits_per_kcycle,1000
+mte_quad_eco1,cell_area_um2,6105.97
+mte_quad_eco1,core_area_um2,106449
+mte_quad_eco1,die_area_um2,106999
+mte_quad_eco1,excepted_endpoints,274
+mte_quad_eco1,exceptions,9
+mte_quad_eco1,hold_slack_ns,0.013263
+mte_quad_eco1,max_delays_ns,0.889
+mte_quad_eco1,period_ns,0.889
+mte_quad_eco1,power_mw,229.424
+mte_quad_eco1,setup_slack_ns,0.010703
+mte_quad_eco1,synth_cells,21814
+mte_quad_eco1,timed_endpoints,36034
+mte_quad_eco1,wire_length_um,412255

@@ -27,6 +27,51 @@ review. The table of runs and the records of the deciding runs are in
 
 ## Status
 
+Release 1.1 is release 1.0 with the engine's slew ECO. The engine held
+signal slews to the kit's 320 ps (307.2 ps at SS), where the quad held
+250 ps, and a 300 ps edge is timed at the end of the kit's tables and
+takes a third of the period. An ECO on the engine's released database
+splits its high-fanout placement buffers by place, sizes up or buffers
+its long, weakly driven nets, and repairs hold where its extracted
+report asks (runs, Release 1.1: slew ECO on the engine). The released
+RTL, flow and sign-off configurations are unchanged, and `make` still
+builds release 1.0 first; the ECO is `eco/slew_round.tcl` on its final
+database, with its own constraints (`constraints/mte_engine_eco1.sdc`,
+`constraints/mte_quad_eco1.sdc`) and sign-off configurations
+(`signoff/mte_engine_eco1.toml`, `signoff/mte_quad_eco1.toml`), each with
+a `[frozen]` table against the released database.
+
+Release 1.1 (runs, Release 1.1: slew ECO on the engine):
+
+- `signoff run` on `mte_engine_eco1` says `SIGNOFF PASS` with 29 checks
+  passed, `frozen` included (logic, ports, pins, pin order, outline and
+  clock tree as released): worst slew 242.8 ps at SS against the ECO's
+  250 ps (307.2 ps in 1.0), largest fanout 64 against the ECO's limit of
+  64 (120), setup +2.6 ps, hold +28.6 / +8.9 ps at SS / FF. The ECO added
+  249 buffers and 75 hold cells, resized 49 drivers, moved 32 cells by
+  at most 0.92 um and routed 616 nets again.
+- `signoff run` on `mte_quad_eco1`, the released quad with the ECO's
+  engine and its run as the engine report, passed 29 checks (the 250 ps
+  bound on the quad included: worst 244.9 ps; setup +10.7 ps, hold
+  +33.8 / +13.3 ps at SS / FF, power 229.4 mW with the four engines) and
+  failed `frozen`, which refuses a start that equals the final layout. The ECO leaves the
+  quad's database as released, so that row stands in `signoff/pending` as
+  a `tool:` row, and `make check-eco1-quad-database` stands in for it
+  (the quad's database byte for byte the released one). The row was
+  added while the whole run ran, so that run reads `SIGNOFF FAIL`; a run
+  of `frozen` alone with the row reads `OPEN`. The quad of release 1.1 is
+  therefore not signed off.
+- Every own check passes on the ECO's build: flat timing across both
+  levels at SS and FF in both modes (func: setup +2.7 ps, hold +28.5 /
+  +8.9 ps; shift: hold +32.1 / +8.9 ps), scan shift through all 57
+  chains, four-state reset, spine latency, clock insertion and skew
+  across the quad (532.8 ps, 86.3 ps), pin order, the drop at the
+  engines' pins (1.53% VDD, 1.65% VSS) and cell kinds, with the ECO's
+  two rounds in the engine's table. The quad's ECO rounds were not run
+  again, since flat timing did not ask for them.
+
+Release 1.0:
+
 The RTL is frozen at commit `acfa11e` (the plan, RTL freeze), and the
 outline of both levels with it. The figures below come from the closing
 run (runs, Closing run): `make signoff` from a clean clone of commit
@@ -97,13 +142,18 @@ Open:
   estimate too high. The second round closes most of the gap, and flat
   hold at FF reads +3.3 ps against a target of 5 ps (runs, Quad fifth
   pass).
-- The engine's worst signal slew, 307.2 ps at SS against the kit's
-  320 ps. A trial with the quad's repeaters at the repair stage lowered
-  the pins over 250 ps from 243 to 132 but left the worst at 306.4 ps
-  and cost 1.3 ps of setup, since the worst nets grow after placement,
-  with hold cells and routed wire; it was not taken (runs, Engine slew
-  trial: repeaters at the repair stage). A slew bound in the engine's ECO
-  rounds is the planned cure and was not run.
+- In release 1.0, the engine's worst signal slew is 307.2 ps at SS
+  against the kit's 320 ps; release 1.1 brings it to 242.8 ps under a
+  bound of 250 ps.
+- Release 1.1's first ECO round needs all four attempts that
+  `flow/eco_route.sh` allows: its detailed route stops on DRT-1231 at
+  three register pins in turn, one of which has no changed cell beside
+  it, and passes once their nets are taken out with them (runs, Release
+  1.1). The cause in the router was not found.
+- `mte_quad_eco1:frozen` in `signoff/pending`, a `tool:` row: sign-off's
+  frozen check cannot judge a database that the ECO leaves unchanged
+  (Status, release 1.1), so release 1.1's quad run is `SIGNOFF OPEN`
+  and not signed off, and `signoff run --release` was not run on it.
 - `make handoff` never rebuilds a flow output that is out of date, so the
   flow is brought up to date first (`make views`).
 
@@ -111,13 +161,14 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | engine +2.5 ps setup at SS in sign-off (5% OCV, 25 ps uncertainty, extracted); quad +10.7 ps in sign-off; flat across both levels +2.5 ps | closing run |
-| hold at SS and FF | 8 ps uncertainty | engine +23.8 / +5.6 ps in sign-off; quad +33.8 / +13.3 ps in sign-off; flat across both levels +23.7 / +3.3 ps in func mode, +31.2 / +5.6 ps in shift | closing run |
+| main clock | 889 ps | 1.1: engine +2.6 ps setup at SS in sign-off; quad +10.7 ps in sign-off; flat across both levels +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.1 run; closing run |
+| hold at SS and FF | 8 ps uncertainty | 1.1: engine +28.6 / +8.9 ps in sign-off; quad +13.3 ps at FF in sign-off; flat +28.5 / +8.9 ps in func, +32.1 / +8.9 ps in shift. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func, +31.2 / +5.6 ps in shift | release 1.1 run; closing run |
 | register clock | 5 ns, asynchronous | quad tree, port skew 1.5 ps in sign-off; flat insertion 70.4 ps, skew 2.9 ps | closing run |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs of the closing run |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, closing run |
-| engine cells | 26,000 estimated | 33,543 synthesized, 46,487 routed | closing run (engine fifth pass) |
+| engine cells | 26,000 estimated | 33,543 synthesized; 46,487 routed in 1.0, 46,811 in 1.1 (249 ECO slew buffers, 75 hold cells) | closing run (engine fifth pass); release 1.1 run |
 | spine cells | 14,000 estimated | 21,814 synthesized in the quad's top level, 34,549 routed with its clock tree, repeaters, hold and ECO cells (runs, Cell kinds) | closing run (quad fifth pass) |
+| fanout | none in the kit or the specification; 64 in release 1.1 (`set_max_fanout` of the engine's ECO constraints) | engine 64 after the ECO (120 in 1.0) | release 1.1 run |
 | SRAM macros | 44 | 44 (11 per engine) | |
 | partition utilization at the start | 53% | 52.6% at the floorplan, 61.1% after routing | closing run |
 | outline | fixed at RTL freeze | engine 160.704 x 139.272 um (22,381.6 um2, goal at most 22,382), quad 376.704 x 284.04 um (106,999.0 um2, goal at most 107,000) | both sign-off runs of the closing run |
@@ -125,9 +176,9 @@ Open:
 | SLVT share | at most 28% | engine 4.7%, quad 4.6% | `make check-figures`, closing run |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, closing run |
 | clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
-| signal slew | 320 ps (kit) | engine 307.2 ps, quad 244.9 ps at SS | both sign-off runs of the closing run |
+| signal slew | 320 ps (kit); 250 ps in release 1.1 (`set_max_transition` of the ECO's constraints) | 1.1: engine 242.8 ps, quad 244.9 ps at SS. 1.0: engine 307.2 ps, quad 244.9 ps | release 1.1 run; closing run |
 | static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
-| power | | engine 55.2 mW, quad with its four engines 229.4 mW, in the workload at TT | both sign-off runs of the closing run |
+| power | | 1.1: engine 55.24 mW, quad with its four engines 229.4 mW. 1.0: 55.2 and 229.4 mW; in the workload at TT | release 1.1 run; closing run |
 | mutants | 85% | engine 96.7% and 100%, quad 100% and 95% (one survivor each, proved unobservable by `make check-mutants`) | both sign-off runs of the closing run; the proofs in runs, Mutant survivors |
 | coverage | 90% lines and branches | quad 99.6% and 98.9%, engine 99.5% and 98.8% | both sign-off runs of the closing run |
 
@@ -149,6 +200,18 @@ in the same clone wrote the 34 hand-off files. With signoff 1.6d, `signoff run -
 `5473092`, with the pending list of `54a04ea`, again gave `SIGNOFF PASS`
 on both levels (engine 29, quad 30; runs, Closing run, Rebuild with
 signoff 1.6d).
+
+Release 1.1's flow and design sources are those of commit `7a358a5`:
+the ECO round (`eco/`), its make targets (`mk/eco.mk`), the ECO's
+constraints and the two sign-off configurations; the commits after it
+add the run record, the recorded figures and the documents. In the build
+of its record, release 1.0 was rebuilt from an empty folder and its
+engine run gave `SIGNOFF PASS` (29 checks) with the recorded figures;
+the ECO then ran on it. `signoff run` on `mte_engine_eco1` gave
+`SIGNOFF PASS` (29 checks) and recorded its figures; `signoff run --release` on it had not finished when this section was written.
+The quad's run of release 1.1 reads `SIGNOFF FAIL` on `frozen` alone
+(Status), so `signoff run --release` was not run on `mte_quad_eco1`.
+`make eco1-handoff` wrote the 36 hand-off files of release 1.1.
 
 ## Building
 
