@@ -203,8 +203,10 @@ signoff 1.6d).
 
 Release 1.1's flow and design sources are those of commit `7a358a5`:
 the ECO round (`eco/`), its make targets (`mk/eco.mk`), the ECO's
-constraints and the two sign-off configurations; the commits after it
-add the run record, the recorded figures and the documents. In the build
+constraints and the two sign-off configurations. Commit `2186489` copies
+the quad's released database in place of a link, adds
+`make check-eco1-quad-database` and the `tool:` row, and adds the run
+record, the recorded figures and the documents. In the build
 of its record, release 1.0 was rebuilt from an empty folder and its
 engine run gave `SIGNOFF PASS` (29 checks) with the recorded figures;
 the ECO then ran on it. `signoff run` on `mte_engine_eco1` gave
