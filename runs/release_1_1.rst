@@ -186,7 +186,10 @@ Sign-off's slew check reads every pin and port at each corner; the
 script's count leaves ports out, since the timer gives them no pin
 properties, which is why its worst (234.2 ps) lies under sign-off's
 (242.8 ps at the scan output port ``scan_out[8]``). The engine's LEF came out byte for byte the released one
-(``lef.same``).
+(``lef.same``). ``signoff run --release`` on ``mte_engine_eco1`` then
+printed::
+
+  SIGNOFF PASS mte_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The quad with the new engine
 ----------------------------

@@ -210,7 +210,7 @@ record, the recorded figures and the documents. In the build
 of its record, release 1.0 was rebuilt from an empty folder and its
 engine run gave `SIGNOFF PASS` (29 checks) with the recorded figures;
 the ECO then ran on it. `signoff run` on `mte_engine_eco1` gave
-`SIGNOFF PASS` (29 checks) and recorded its figures; `signoff run --release` on it had not finished when this section was written.
+`SIGNOFF PASS` (29 checks) and recorded its figures; `signoff run --release` on it then gave `SIGNOFF PASS` with 30 checks, the comparison with `runs/signoff.csv` included.
 The quad's run of release 1.1 reads `SIGNOFF FAIL` on `frozen` alone
 (Status), so `signoff run --release` was not run on `mte_quad_eco1`.
 `make eco1-handoff` wrote the 36 hand-off files of release 1.1.
