@@ -16,14 +16,13 @@ include mk/power.mk
 include mk/cells.mk
 include mk/handoff.mk
 include mk/formal.mk
-include mk/eco.mk
 
 .PHONY: all test function early signoff
 
 all: mte_engine-repair mte_quad-repair
 
 # continuous integration
-test: function flow-ci early check-mutants check-mutants-case
+test: function flow-ci early check-mutants check-mutants-case check-epoch check-epoch-case
 
 function:
 	$(SIGNOFF) run signoff/mte_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/ci/mte_quad
@@ -41,7 +40,7 @@ early: $(FLOW_BUILD)/mte_engine/6_place.odb $(FLOW_BUILD)/mte_quad/1_synth.v
 # even under make -n, and with -k, so that a failing check leaves the others to run.
 SIGNOFF_CHECKS = $(MAKE) --no-print-directory -k checks
 # A change to the pending list alone leaves a run as it is, since the list changes only the verdict.
-# The files of later releases' ECOs are left out, so that they leave release 1.0's runs as they are.
+# Release 1.1's ECO files are kept out, since they build only at the commit of that release.
 SIGNOFF_SOURCES := $(filter-out signoff/pending %_eco1.toml %_eco1.sdc,$(wildcard rtl/* tb/* models/* constraints/* designs/* signoff/*)) \
   doc/plan.rst mk/flow.mk
 

@@ -27,6 +27,11 @@ set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
+# fanout
+# Placement buffers over the store lanes and the crossbar selects drove up to 120 loads, with slews near the
+# kit's bound. Repair splits every net over 64 loads.
+set_max_fanout 64 [current_design]
+
 # test modes
 if {$mode eq "func"} {
   # scan_en is held low in functional operation. The flow leaves it free, so that repair buffers its nets

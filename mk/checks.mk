@@ -23,7 +23,7 @@ check_netlist = CHECK_DATABASE=$(1) CHECK_NETLIST=$(2) $(OPENROAD) -no_init -no_
   check-placed-netlists check-clock-placed check-flat-placed check-cases check-scan-case check-xprop-case check-latency-case \
   check-figures-case check-flat-case check-flat-annotation-case check-power-sources check-power-sources-case
 
-checks: check-scan check-xprop check-latency check-figures check-flat check-power-sources check-pins check-level-drop cell-kinds check-mutants
+checks: check-scan check-xprop check-latency check-figures check-flat check-power-sources check-pins check-level-drop cell-kinds check-mutants check-epoch
 
 # the quad's sign-off feed points against the power stage's bumps
 check-power-sources:
@@ -108,7 +108,7 @@ check-flat-placed: check-placed-netlists
 
 # bad inputs under tests/cases, each of which its check must fail
 check-cases: check-scan-case check-xprop-case check-latency-case check-figures-case check-flat-case check-flat-annotation-case \
-  check-power-sources-case check-pins-case check-level-drop-case cell-kinds-case flat-reports-case check-mutants-case
+  check-power-sources-case check-pins-case check-level-drop-case cell-kinds-case flat-reports-case check-mutants-case check-epoch-case
 
 check-power-sources-case:
 	@! scripts/run_check.sh power-sources-case 60 $(CHECK_BUILD)/cases/power_sources.log \

@@ -44,7 +44,10 @@ mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 mte_engine_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2
 mte_engine_HOLD_MARGIN := 10
 mte_engine_ECO_HOLD_MARGIN := 5
-mte_engine_ECO_MAX_SLEW :=
+# The engine's worst slews came after extraction, on placement buffers with up to 120 loads and on upright
+# nets of about 100 um up the store lanes that read under the bound on the placement estimate, so the bound
+# of 250 ps is held in the ECO rounds, as on the quad (runs, Engine slew trial).
+mte_engine_ECO_MAX_SLEW := 250
 # The first ECO round moves a register that the tree builder left on an inner tree net to the nearest leaf net
 # within 10 um (flow/eco.tcl, registers on inner tree nets).
 mte_engine_ECO_LEAF_DISTANCE := 10

@@ -154,17 +154,21 @@ module mte_cfg (
   end
 
   // epoch advances once after each release of the reset and is never cleared
+  // only released is cleared by the reset, so that the enable can only fall at the assertion and
+  // the unreset epoch never loads there
   logic released;
   logic released_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released <= 1'b0;
-      released_late <= 1'b0;
     end else begin
       released <= 1'b1;
-      released_late <= released;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    released_late <= released;
   end
 
   always_ff @(posedge clk) begin

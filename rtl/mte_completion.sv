@@ -128,7 +128,11 @@ module mte_completion
     end
   end
 
-  assign check_match = match_result[0];
+  // a header checked while its slot completes is too late for the slot, as the completion reaches
+  // slot_done only at the edge
+  logic check_closing;
+
+  assign check_match = match_result[0] && !check_closing;
 
   // rdata address and the slot of the packet being stored
   logic [INDEX_BITS-1:0] check_index;
@@ -181,6 +185,9 @@ module mte_completion
   assign retire = oldest_live && slot_done[oldest_index];
   assign timer_running = oldest_live && slot_sent[oldest_index] && !slot_done[oldest_index] && timeout != '0 && !(final_hold && stored_index == oldest_index);
   assign timer_fire = timer_running && timer == 24'd1;
+
+  // completion on its way for the checked header's slot
+  assign check_closing = (resp_hit && resp_index == check_index) || (ack_hit && ack_index == check_index) || (timer_fire && oldest_index == check_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -196,6 +196,7 @@ module mte_engine #(
   logic [10:0] commit_count;
   logic        credit_due;
   logic [6:0]  credit_due_node;
+  logic [3:0]  credit_due_ring;
 
   // responder queues
   logic        rdq_push;
@@ -213,10 +214,12 @@ module mte_engine #(
   logic [3:0]  rej_session;
   logic [10:0] rej_credits;
   logic        rej_full;
+  logic        rej_almost_full;
   logic        ack_push;
   logic [6:0]  ack_node;
   logic [19:0] ack_tag;
   logic        ack_full;
+  logic        ack_almost_full;
 
   // link sources and piggyback offers
   logic         vc0_valid;
@@ -230,6 +233,7 @@ module mte_engine #(
   logic         vc1_last;
   logic         vc1_header;
   logic [6:0]   vc1_node;
+  logic         vc1_notify;
   logic         vc1_ready;
   logic [6:0]   pig_node;
   logic         pig_ack_valid;
@@ -511,7 +515,8 @@ module mte_engine #(
     .pig_credit_count(pig_credit_count),
     .pig_credit_take(pig_credit_take),
     .credit_due(credit_due),
-    .credit_due_node(credit_due_node)
+    .credit_due_node(credit_due_node),
+    .credit_due_ring(credit_due_ring)
   );
 
   mte_send #(
@@ -580,10 +585,12 @@ module mte_engine #(
     .rej_session(rej_session),
     .rej_credits(rej_credits),
     .rej_full(rej_full),
+    .rej_almost_full(rej_almost_full),
     .ack_push(ack_push),
     .ack_node(ack_node),
     .ack_tag(ack_tag),
     .ack_full(ack_full),
+    .ack_almost_full(ack_almost_full),
     .resp_req(resp_req),
     .resp_addr(resp_addr),
     .resp_grant(resp_grant),
@@ -594,13 +601,17 @@ module mte_engine #(
     .vc1_last(vc1_last),
     .vc1_header(vc1_header),
     .vc1_node(vc1_node),
+    .vc1_notify(vc1_notify),
     .vc1_ready(vc1_ready),
     .pig_node(pig_node),
     .pig_ack_valid(pig_ack_valid),
     .pig_ack_tag(pig_ack_tag),
     .pig_ack_take(pig_ack_take),
+    .pig_credit_take(pig_credit_take),
+    .pig_credit_ring(pig_credit_ring),
     .credit_due(credit_due),
-    .credit_due_node(credit_due_node)
+    .credit_due_node(credit_due_node),
+    .credit_due_ring(credit_due_ring)
   );
 
   mte_link_tx u_link_tx (
@@ -617,6 +628,7 @@ module mte_engine #(
     .vc1_last(vc1_last),
     .vc1_header(vc1_header),
     .vc1_node(vc1_node),
+    .vc1_notify(vc1_notify),
     .vc1_ready(vc1_ready),
     .spine_tx_valid(spine_tx_valid),
     .spine_tx_vc(spine_tx_vc),
@@ -700,10 +712,12 @@ module mte_engine #(
     .rej_session(rej_session),
     .rej_credits(rej_credits),
     .rej_full(rej_full),
+    .rej_almost_full(rej_almost_full),
     .ack_push(ack_push),
     .ack_node(ack_node),
     .ack_tag(ack_tag),
     .ack_full(ack_full),
+    .ack_almost_full(ack_almost_full),
     .check_tag(check_tag),
     .check_read(check_read),
     .check_any(check_any),

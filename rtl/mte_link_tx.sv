@@ -16,6 +16,7 @@ module mte_link_tx
   input  logic         vc1_last,
   input  logic         vc1_header,
   input  logic [6:0]   vc1_node,
+  input  logic         vc1_notify,
   output logic         vc1_ready,
 
   output logic         spine_tx_valid,
@@ -82,7 +83,8 @@ module mte_link_tx
 
   // acknowledgement and credit fields of a leaving header
   // the offer is looked up for the header that the alternation favours, from the sources' node
-  // flops and before the credit check, and is dropped if the other channel's header leaves instead
+  // flops and before the credit check, and is dropped if the other channel's header leaves instead.
+  // a notify is always favoured, since it leaves only to carry the offer
   logic [127:0] chosen_flit;
   logic         chosen_header;
   logic         chosen_last;
@@ -93,7 +95,7 @@ module mte_link_tx
   assign chosen_flit = pick1 ? vc1_flit : vc0_flit;
   assign chosen_header = pick1 ? vc1_header : vc0_header;
   assign chosen_last = pick1 ? vc1_last : vc0_last;
-  assign offer_vc1 = vc1_header && (!vc0_header || !last_was_vc1);
+  assign offer_vc1 = vc1_header && (vc1_notify || !vc0_header || !last_was_vc1);
   assign offer_used = (pick0 || pick1) && chosen_header && pick1 == offer_vc1;
   assign pig_node = offer_vc1 ? vc1_node : vc0_node;
 

@@ -75,7 +75,7 @@ module mte_quad (
   logic [4:0] quad_id;
   logic quad_enable;
   logic peer_up;
-  logic [1:0] mesh_drop_events;
+  logic [3:0] mesh_drop_events;
   logic [3:0] mesh_abort_events;
 
   logic [3:0] engine_tx_valid;

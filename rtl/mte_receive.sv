@@ -51,11 +51,13 @@ module mte_receive
   output logic [3:0]   rej_session,
   output logic [10:0]  rej_credits,
   input  logic         rej_full,
+  input  logic         rej_almost_full,
 
   output logic         ack_push,
   output logic [6:0]   ack_node,
   output logic [19:0]  ack_tag,
   input  logic         ack_full,
+  input  logic         ack_almost_full,
 
   output logic [19:0]  check_tag,
   output logic         check_read,
@@ -124,14 +126,16 @@ module mte_receive
   logic [3:0]  extra_add_session;
   logic [10:0] extra_add_count;
 
-  // answer room, with a push of this cycle counted as full because the flags do not show it yet
+  // answer room
+  // the flags count this cycle's push, and a held last write flit takes one more entry of each,
+  // since its grant adds an acknowledgement or, on a ring disabled meanwhile, a reject
   logic reject_room;
   logic ack_room;
   logic read_room;
 
-  assign reject_room = !rej_full && !rej_push;
-  assign ack_room = !ack_full && !ack_push && !write_vc0_last;
-  assign read_room = !rdq_full && !rdq_push;
+  assign reject_room = write_vc0_last ? !rej_almost_full : !rej_full;
+  assign ack_room = write_vc0_last ? !ack_almost_full : !ack_full;
+  assign read_room = !rdq_full;
 
   // delivery in progress on vc0
   packet_state_t delivery_state;
@@ -268,8 +272,7 @@ module mte_receive
 
   // vc0 pop conditions
   // a read waits for reject room, which covers both of its answers and keeps the range sum out of
-  // the pop path. it also waits while a last write flit is held, since a ring disabled before that
-  // flit's grant adds a reject that the room check did not count
+  // the pop path
   logic want0;
   logic header_pop0;
   logic uses_write0;
@@ -287,7 +290,7 @@ module mte_receive
           if (write0) begin
             want0 = ring_current && reject_room && (!rx0_last || ack_room);
           end else if (read0) begin
-            want0 = reject_room && !write_vc0_last;
+            want0 = reject_room;
           end else begin
             want0 = 1'b1;
           end

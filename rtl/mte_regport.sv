@@ -21,7 +21,7 @@ module mte_regport (
   output logic             quad_enable,
   input  logic             mesh_up,
   input  logic             mesh_peer_up,
-  input  logic [1:0]       mesh_drop_events,
+  input  logic [3:0]       mesh_drop_events,
   input  logic [3:0]       mesh_abort_events
 );
 
@@ -73,6 +73,16 @@ module mte_regport (
   logic [15:0] abort_count;
 
   // reg_clk side
+  // an acknowledge rises only while the clk domain is out of reset, and lowers the request at once,
+  // so that a transfer acknowledged before a clk reset is not made again. a transfer not yet
+  // acknowledged keeps its request through the reset and is made again after the release. the
+  // reset clears access_ack and clk_live together, and clk_live rises two edges after the release,
+  // by when an acknowledge from before the reset has left ack_sync
+  logic clk_live;
+  logic ack_rise;
+
+  assign ack_rise = transfer && ack_sync && clk_live && !csr_ack;
+
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
@@ -82,14 +92,25 @@ module mte_regport (
       csr_error <= 1'b0;
     end else begin
       request <= csr_req;
-      transfer <= request && (transfer || !ack_sync);
-      csr_ack <= ack_sync && (csr_ack || transfer);
-      if (transfer && ack_sync && !csr_ack) begin
+      transfer <= request && !csr_ack && !ack_rise && (transfer || !ack_sync);
+      csr_ack <= request && (csr_ack || ack_rise);
+      if (ack_rise) begin
         csr_rdata <= access_rdata;
         csr_error <= access_error;
       end
     end
   end
+
+  // the clk domain's reset, asserted here at once and released after two reg_clk edges
+  mte_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_clk_live_sync (
+    .clk(reg_clk),
+    .rst_n(rst_n),
+    .async_in(1'b1),
+    .sync_out(clk_live)
+  );
 
   // the crossing's command has no reset, so that a reset of reg_clk alone cannot change it under a transfer
   always_ff @(posedge reg_clk) begin
@@ -236,7 +257,7 @@ module mte_regport (
       if (quad_write && access_addr[2:0] == MESH_DROP_COUNT_INDEX) begin
         drop_count <= 16'(mesh_drop_events);
       end else begin
-        drop_count <= count_up(drop_count, 4'(mesh_drop_events));
+        drop_count <= count_up(drop_count, mesh_drop_events);
       end
 
       if (quad_write && access_addr[2:0] == MESH_ABORT_COUNT_INDEX) begin

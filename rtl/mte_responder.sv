@@ -24,11 +24,13 @@ module mte_responder
   input  logic [3:0]   rej_session,
   input  logic [10:0]  rej_credits,
   output logic         rej_full,
+  output logic         rej_almost_full,
 
   input  logic         ack_push,
   input  logic [6:0]   ack_node,
   input  logic [19:0]  ack_tag,
   output logic         ack_full,
+  output logic         ack_almost_full,
 
   output logic         resp_req,
   output logic [9:0]   resp_addr,
@@ -41,15 +43,19 @@ module mte_responder
   output logic         vc1_last,
   output logic         vc1_header,
   output logic [6:0]   vc1_node,
+  output logic         vc1_notify,
   input  logic         vc1_ready,
 
   input  logic [6:0]   pig_node,
   output logic         pig_ack_valid,
   output logic [19:0]  pig_ack_tag,
   input  logic         pig_ack_take,
+  input  logic         pig_credit_take,
+  input  logic [3:0]   pig_credit_ring,
 
   input  logic         credit_due,
-  input  logic [6:0]   credit_due_node
+  input  logic [6:0]   credit_due_node,
+  input  logic [3:0]   credit_due_ring
 );
 
   localparam int READ_DEPTH = 4;
@@ -108,7 +114,7 @@ module mte_responder
   assign packet_count = packet_final ? head_length[4:0] : 5'(MAX_RDATA_PAYLOAD);
   assign read_done = payload_pop && packet_left == 5'd1 && head_final;
   assign read_head_next = read_head + 2'(read_done);
-  assign rdq_full = read_count == 3'(READ_DEPTH);
+  assign rdq_full = 4'(read_count) + 4'(rdq_push) >= 4'(READ_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +160,8 @@ module mte_responder
 
   assign reject_head_next = reject_head + 2'(reject_taken);
   assign reject_count_next = reject_count + 3'(rej_push) - 3'(reject_taken);
-  assign rej_full = reject_count == 3'(REJECT_DEPTH);
+  assign rej_full = 4'(reject_count) + 4'(rej_push) >= 4'(REJECT_DEPTH);
+  assign rej_almost_full = 4'(reject_count) + 4'(rej_push) >= 4'(REJECT_DEPTH - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,8 +230,9 @@ module mte_responder
   logic [ACK_DEPTH-1:0] owed_removed_next;
   logic        owed_aged;
 
-  assign ack_full = owed_count == 4'(ACK_DEPTH);
   assign owed_kept = owed_count - 4'(owed_removed != '0);
+  assign ack_full = 5'(owed_kept) + 5'(ack_push) >= 5'(ACK_DEPTH);
+  assign ack_almost_full = 5'(owed_kept) + 5'(ack_push) >= 5'(ACK_DEPTH - 1);
 
   always_comb begin
     logic found;
@@ -309,26 +317,38 @@ module mte_responder
   end
 
   // notify packets
-  // two cycles pass after a notify packet before the next, so that the owed state has caught up
+  // two cycles pass after a notify packet before the next, so that the owed state has caught up.
+  // a notify is chosen only for an aged acknowledgement or due credits that no header takes in this
+  // cycle or took in the last one, since the registered flags do not show those takes yet
   logic       due;
   logic [6:0] due_node;
+  logic [3:0] due_ring;
+  logic       due_taken;
   logic [1:0] notify_pause;
   logic [1:0] notify_pause_next;
+  logic       aged_owed;
+  logic       due_owed;
   logic       notify_wanted;
   logic [6:0] notify_node;
 
   assign notify_pause_next = notify_taken ? 2'd2 : (notify_pause != '0 ? notify_pause - 2'd1 : 2'd0);
-  assign notify_wanted = notify_pause_next == '0 && (owed_aged || due);
-  assign notify_node = owed_aged ? owed_node[0] : due_node;
+  assign aged_owed = owed_aged && owed_valid[0] && !(pig_ack_take && owed_first[0]);
+  assign due_owed = due && !due_taken && !(pig_credit_take && pig_credit_ring == due_ring);
+  assign notify_wanted = notify_pause_next == '0 && (aged_owed || due_owed);
+  assign notify_node = aged_owed ? owed_node[0] : due_node;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due <= 1'b0;
       due_node <= '0;
+      due_ring <= '0;
+      due_taken <= 1'b0;
       notify_pause <= '0;
     end else begin
       due <= credit_due;
       due_node <= credit_due_node;
+      due_ring <= credit_due_ring;
+      due_taken <= pig_credit_take && pig_credit_ring == credit_due_ring;
       notify_pause <= notify_pause_next;
     end
   end
@@ -524,6 +544,7 @@ module mte_responder
 
   assign vc1_header = !in_payload && choice != CHOICE_NONE;
   assign vc1_node = header_node;
+  assign vc1_notify = choice == CHOICE_NOTIFY;
   assign vc1_valid = in_payload ? head_available : vc1_header && (choice != CHOICE_RDATA || head_available);
   assign vc1_last = in_payload ? packet_left == 5'd1 : choice != CHOICE_RDATA;
 

@@ -33,7 +33,8 @@ module mte_rings (
   input  logic        pig_credit_take,
 
   output logic        credit_due,
-  output logic [6:0]  credit_due_node
+  output logic [6:0]  credit_due_node,
+  output logic [3:0]  credit_due_ring
 );
 
   localparam int RINGS = 16;
@@ -207,9 +208,11 @@ module mte_rings (
   endfunction
 
   // credit offer and credit due, lowest ring first
+  // the offer takes a due ring of the node before one that has not waited
   logic [RINGS-1:0] owes;
   logic [RINGS-1:0] offer_request;
   logic [RINGS-1:0] due_request;
+  logic [RINGS-1:0] offer_due;
   logic [RINGS-1:0] offer_first;
   logic [RINGS-1:0] due_first;
   logic [3:0]       offer_ring;
@@ -220,14 +223,16 @@ module mte_rings (
       offer_request[ring] = owes[ring] && producer[ring] == pig_node;
       due_request[ring] = owes[ring] && wait_count[ring] == '0;
     end
+    offer_due = offer_request & due_request;
     pig_credit_valid = |offer_request;
     credit_due = |due_request;
-    offer_first = lowest(offer_request);
+    offer_first = offer_due != '0 ? lowest(offer_due) : lowest(offer_request);
     due_first = lowest(due_request);
     offer_ring = '0;
     pig_credit_session = '0;
     pig_credit_count = '0;
     credit_due_node = '0;
+    credit_due_ring = '0;
     for (int ring = 0; ring < RINGS; ring++) begin
       if (offer_first[ring]) begin
         offer_ring = offer_ring | 4'(ring);
@@ -236,6 +241,7 @@ module mte_rings (
       end
       if (due_first[ring]) begin
         credit_due_node = credit_due_node | producer[ring];
+        credit_due_ring = credit_due_ring | 4'(ring);
       end
     end
   end

@@ -28,7 +28,7 @@ module mte_spine (
   output logic                 mesh_up,
   input  logic                 mesh_peer_up,
   output logic                 peer_up,
-  output logic [1:0]           mesh_drop_events,
+  output logic [3:0]           mesh_drop_events,
   output logic [3:0]           mesh_abort_events
 );
 
@@ -36,6 +36,7 @@ module mte_spine (
   localparam int MESH_CREDIT_BITS = 5;
 
   logic link_active;
+  logic link_next;
   logic link_active_previous;
   logic link_rise;
   logic link_loss;
@@ -61,6 +62,10 @@ module mte_spine (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0] cut_flags;
   logic [3:0] cut_total;
+  logic [3:0][1:0] engine_drop;
+  logic [3:0] engine_drop_total;
+  logic [3:0] engine_drop_events;
+  logic [1:0] mesh_input_drop_events;
 
   // mesh link state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,6 +83,7 @@ module mte_spine (
   end
 
   assign link_active = mesh_up && peer_up;
+  assign link_next = quad_enable && peer_up;
   assign link_rise = link_active && !link_active_previous;
   assign link_loss = !link_active && link_active_previous;
 
@@ -89,6 +95,7 @@ module mte_spine (
       .scan_en(scan_en),
       .quad_id(quad_id),
       .link_loss(link_loss),
+      .link_active(link_active),
       .rx_valid(engine_tx_valid[engine]),
       .rx_vc(engine_tx_vc[engine]),
       .rx_last(engine_tx_last[engine]),
@@ -98,7 +105,8 @@ module mte_spine (
       .header_request(header_request[engine]),
       .body_request(body_request[engine]),
       .head_last(head_last[engine]),
-      .head_flit(head_flit[engine])
+      .head_flit(head_flit[engine]),
+      .mesh_drop(engine_drop[engine])
     );
   end
 
@@ -108,6 +116,7 @@ module mte_spine (
     .scan_en(scan_en),
     .quad_id(quad_id),
     .link_active(link_active),
+    .link_next(link_next),
     .link_rise(link_rise),
     .rx_valid(mesh_rx_valid),
     .rx_vc(mesh_rx_vc),
@@ -119,7 +128,7 @@ module mte_spine (
     .body_request(mesh_body_request),
     .head_last(head_last[MESH]),
     .head_flit(head_flit[MESH]),
-    .drop_events(mesh_drop_events)
+    .drop_events(mesh_input_drop_events)
   );
 
   assign header_request[MESH] = {1'b0, mesh_header_request[1], 1'b0, mesh_header_request[0]};
@@ -166,14 +175,15 @@ module mte_spine (
     );
   end
 
-  // the router's depth arrives as credits after link-up, so the counters start at zero
+  // the router's depth arrives as credits after link-up, so the counters start at zero. the output
+  // register is loaded with the link's next state, so that no flit leaves once mesh_up is 0
   mte_spine_output #(
     .CREDIT_BITS(MESH_CREDIT_BITS),
     .CREDIT_RESET(0)
   ) u_mesh_output (
     .clk(clk),
     .rst_n(rst_n),
-    .send_enable(link_active),
+    .send_enable(link_next),
     .credit_clear(!link_active),
     .release_all(link_loss),
     .cut(1'b0),
@@ -201,12 +211,24 @@ module mte_spine (
     end
   end
 
+  // engine packets for the mesh dropped while the link is inactive
+  always_comb begin
+    engine_drop_total = '0;
+    for (int index = 0; index < 8; index++) begin
+      engine_drop_total = engine_drop_total + 4'(engine_drop[index / 2][index % 2]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mesh_abort_events <= '0;
+      engine_drop_events <= '0;
     end else begin
       mesh_abort_events <= cut_total;
+      engine_drop_events <= engine_drop_total;
     end
   end
+
+  assign mesh_drop_events = engine_drop_events + 4'(mesh_input_drop_events);
 
 endmodule

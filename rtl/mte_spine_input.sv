@@ -4,6 +4,7 @@ module mte_spine_input (
   input  logic                 scan_en,
   input  logic [4:0]           quad_id,
   input  logic                 link_loss,
+  input  logic                 link_active,
   input  logic                 rx_valid,
   input  logic                 rx_vc,
   input  logic                 rx_last,
@@ -13,7 +14,8 @@ module mte_spine_input (
   output logic [1:0][4:0]      header_request,
   output logic [1:0][4:0]      body_request,
   output logic [1:0]           head_last,
-  output logic [1:0][127:0]    head_flit
+  output logic [1:0][127:0]    head_flit,
+  output logic [1:0]           mesh_drop
 );
 
   import mte_pkg::*;
@@ -86,9 +88,15 @@ module mte_spine_input (
     );
 
     // requests
-    assign header_request[vc] = (head_valid && !in_packet) ? route : '0;
+    // a packet for the mesh that comes to the head while the link is inactive is drained and
+    // dropped, so that it holds back neither the packets behind it nor their lifetime
+    logic drop_header;
+
+    assign drop_header = head_valid && !in_packet && route[MESH] && !link_active;
+    assign header_request[vc] = (head_valid && !in_packet && !drop_header) ? route : '0;
     assign body_request[vc] = (head_valid && in_packet && !discard) ? held_route : '0;
-    assign pop = grant[vc] || (head_valid && discard);
+    assign pop = grant[vc] || (head_valid && discard) || drop_header;
+    assign mesh_drop[vc] = drop_header;
 
     // packet state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -106,10 +114,11 @@ module mte_spine_input (
           held_route <= route;
         end
 
-        // the rest of a packet that the mesh link lost is drained and dropped
+        // the rest of a packet that the mesh link lost, or that came while it was inactive, is
+        // drained and dropped
         if (pop && head_last[vc]) begin
           discard <= 1'b0;
-        end else if (link_loss && in_packet && held_route[MESH]) begin
+        end else if ((link_loss && in_packet && held_route[MESH]) || drop_header) begin
           discard <= 1'b1;
         end
       end

@@ -4,6 +4,7 @@ module mte_spine_mesh_input (
   input  logic                 scan_en,
   input  logic [4:0]           quad_id,
   input  logic                 link_active,
+  input  logic                 link_next,
   input  logic                 link_rise,
   input  logic                 rx_valid,
   input  logic                 rx_vc,
@@ -137,8 +138,10 @@ module mte_spine_mesh_input (
     end
 
     // credits, with the announcement of the buffer depth after link-up
+    // the credit register is loaded with the link's next state, so that no pulse leaves once
+    // mesh_up is 0
     assign owed_now = link_rise ? 4'(MESH_DEPTH) : owed;
-    assign credit_next = link_active && (owed_now != '0 || pop);
+    assign credit_next = link_next && (owed_now != '0 || pop);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -6,6 +6,11 @@ synth = "build/flow/mte_engine/1_synth.v"
 odb = "build/flow/mte_engine/6_final.odb"
 gds = "build/flow/mte_engine/6_final.gds"
 
+# the slew bound that both levels hold, and the fanout limit of the constraints
+[timing]
+max_slew_ns = 0.25
+max_fanout = 64
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mte_engine.sdc"]

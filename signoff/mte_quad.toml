@@ -9,6 +9,10 @@ synth = "build/flow/mte_quad/1_synth.v"
 odb = "build/flow/mte_quad/6_final.odb"
 gds = "build/flow/mte_quad/6_final.gds"
 
+# the slew bound that both levels hold
+[timing]
+max_slew_ns = 0.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mte_quad.sdc"]
