@@ -196,7 +196,6 @@ module mte_engine #(
   logic [10:0] commit_count;
   logic        credit_due;
   logic [6:0]  credit_due_node;
-  logic [3:0]  credit_due_ring;
 
   // responder queues
   logic        rdq_push;
@@ -244,6 +243,7 @@ module mte_engine #(
   logic [3:0]   pig_credit_session;
   logic [10:0]  pig_credit_count;
   logic         pig_credit_take;
+  logic         offer_taken;
 
   // receive buffers
   logic         rx0_valid;
@@ -515,8 +515,7 @@ module mte_engine #(
     .pig_credit_count(pig_credit_count),
     .pig_credit_take(pig_credit_take),
     .credit_due(credit_due),
-    .credit_due_node(credit_due_node),
-    .credit_due_ring(credit_due_ring)
+    .credit_due_node(credit_due_node)
   );
 
   mte_send #(
@@ -607,11 +606,9 @@ module mte_engine #(
     .pig_ack_valid(pig_ack_valid),
     .pig_ack_tag(pig_ack_tag),
     .pig_ack_take(pig_ack_take),
-    .pig_credit_take(pig_credit_take),
-    .pig_credit_ring(pig_credit_ring),
+    .offer_taken(offer_taken),
     .credit_due(credit_due),
-    .credit_due_node(credit_due_node),
-    .credit_due_ring(credit_due_ring)
+    .credit_due_node(credit_due_node)
   );
 
   mte_link_tx u_link_tx (
@@ -643,7 +640,8 @@ module mte_engine #(
     .pig_credit_session(pig_credit_session),
     .pig_credit_count(pig_credit_count),
     .pig_ack_take(pig_ack_take),
-    .pig_credit_take(pig_credit_take)
+    .pig_credit_take(pig_credit_take),
+    .offer_taken(offer_taken)
   );
 
   mte_link_rx u_link_rx (

@@ -33,7 +33,8 @@ module mte_link_tx
   input  logic [3:0]   pig_credit_session,
   input  logic [10:0]  pig_credit_count,
   output logic         pig_ack_take,
-  output logic         pig_credit_take
+  output logic         pig_credit_take,
+  output logic         offer_taken
 );
 
   // credits
@@ -99,6 +100,7 @@ module mte_link_tx
   assign offer_used = (pick0 || pick1) && chosen_header && pick1 == offer_vc1;
   assign pig_node = offer_vc1 ? vc1_node : vc0_node;
 
+  assign offer_taken = offer_used;
   assign pig_ack_take = offer_used && pig_ack_valid;
   assign pig_credit_take = offer_used && pig_credit_valid;
 

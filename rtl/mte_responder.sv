@@ -50,12 +50,10 @@ module mte_responder
   output logic         pig_ack_valid,
   output logic [19:0]  pig_ack_tag,
   input  logic         pig_ack_take,
-  input  logic         pig_credit_take,
-  input  logic [3:0]   pig_credit_ring,
+  input  logic         offer_taken,
 
   input  logic         credit_due,
-  input  logic [6:0]   credit_due_node,
-  input  logic [3:0]   credit_due_ring
+  input  logic [6:0]   credit_due_node
 );
 
   localparam int READ_DEPTH = 4;
@@ -318,37 +316,38 @@ module mte_responder
 
   // notify packets
   // two cycles pass after a notify packet before the next, so that the owed state has caught up.
-  // a notify is chosen only for an aged acknowledgement or due credits that no header takes in this
-  // cycle or took in the last one, since the registered flags do not show those takes yet
+  // a notify is chosen only for an aged acknowledgement or due credits that no header took in the last
+  // cycle, and is dropped from the choice when a header to its node leaves in this cycle, since the
+  // registered flags do not show those takes yet. the take only cancels the choice, so that the node
+  // register is chosen from flops
   logic       due;
   logic [6:0] due_node;
-  logic [3:0] due_ring;
   logic       due_taken;
   logic [1:0] notify_pause;
   logic [1:0] notify_pause_next;
   logic       aged_owed;
   logic       due_owed;
   logic       notify_wanted;
+  logic       notify_cancel;
   logic [6:0] notify_node;
 
   assign notify_pause_next = notify_taken ? 2'd2 : (notify_pause != '0 ? notify_pause - 2'd1 : 2'd0);
-  assign aged_owed = owed_aged && owed_valid[0] && !(pig_ack_take && owed_first[0]);
-  assign due_owed = due && !due_taken && !(pig_credit_take && pig_credit_ring == due_ring);
+  assign aged_owed = owed_aged && owed_valid[0];
+  assign due_owed = due && !due_taken;
   assign notify_wanted = notify_pause_next == '0 && (aged_owed || due_owed);
   assign notify_node = aged_owed ? owed_node[0] : due_node;
+  assign notify_cancel = offer_taken && pig_node == notify_node;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due <= 1'b0;
       due_node <= '0;
-      due_ring <= '0;
       due_taken <= 1'b0;
       notify_pause <= '0;
     end else begin
       due <= credit_due;
       due_node <= credit_due_node;
-      due_ring <= credit_due_ring;
-      due_taken <= pig_credit_take && pig_credit_ring == credit_due_ring;
+      due_taken <= offer_taken && pig_node == credit_due_node;
       notify_pause <= notify_pause_next;
     end
   end
@@ -469,23 +468,27 @@ module mte_responder
   assign rdata_possible = reserved > 3'd1 || (reserved == 3'd1 && !payload_pop);
   assign reject_possible = reject_count - 3'(reject_taken) != '0;
 
+  choice_t choice_early;
+
   always_comb begin
-    choice_next = CHOICE_NONE;
+    choice_early = CHOICE_NONE;
     if (packet_left_next == '0) begin
       if (rdata_possible && !prefer_short_next) begin
-        choice_next = CHOICE_RDATA;
+        choice_early = CHOICE_RDATA;
       end else if (notify_wanted) begin
-        choice_next = CHOICE_NOTIFY;
+        choice_early = CHOICE_NOTIFY;
       end else if (reject_possible) begin
-        choice_next = CHOICE_REJECT;
+        choice_early = CHOICE_REJECT;
       end else if (rdata_possible) begin
-        choice_next = CHOICE_RDATA;
+        choice_early = CHOICE_RDATA;
       end
     end
   end
 
+  assign choice_next = choice_early == CHOICE_NOTIFY && notify_cancel ? CHOICE_NONE : choice_early;
+
   always_comb begin
-    case (choice_next)
+    case (choice_early)
       CHOICE_RDATA: header_node_next = read_node[read_head_next];
       CHOICE_REJECT: header_node_next = reject_node[reject_head_next];
       default: header_node_next = notify_node;

@@ -33,8 +33,7 @@ module mte_rings (
   input  logic        pig_credit_take,
 
   output logic        credit_due,
-  output logic [6:0]  credit_due_node,
-  output logic [3:0]  credit_due_ring
+  output logic [6:0]  credit_due_node
 );
 
   localparam int RINGS = 16;
@@ -232,7 +231,6 @@ module mte_rings (
     pig_credit_session = '0;
     pig_credit_count = '0;
     credit_due_node = '0;
-    credit_due_ring = '0;
     for (int ring = 0; ring < RINGS; ring++) begin
       if (offer_first[ring]) begin
         offer_ring = offer_ring | 4'(ring);
@@ -241,7 +239,6 @@ module mte_rings (
       end
       if (due_first[ring]) begin
         credit_due_node = credit_due_node | producer[ring];
-        credit_due_ring = credit_due_ring | 4'(ring);
       end
     end
   end
