@@ -509,6 +509,8 @@ module mte_engine #(
     .commit_ring(commit_ring),
     .commit_count(commit_count),
     .pig_node(pig_node),
+    .notify_offer(vc1_notify),
+    .notify_node(vc1_node),
     .pig_credit_valid(pig_credit_valid),
     .pig_credit_ring(pig_credit_ring),
     .pig_credit_session(pig_credit_session),

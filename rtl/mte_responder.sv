@@ -547,7 +547,7 @@ module mte_responder
 
   assign vc1_header = !in_payload && choice != CHOICE_NONE;
   assign vc1_node = header_node;
-  assign vc1_notify = choice == CHOICE_NOTIFY;
+  assign vc1_notify = !in_payload && choice == CHOICE_NOTIFY;
   assign vc1_valid = in_payload ? head_available : vc1_header && (choice != CHOICE_RDATA || head_available);
   assign vc1_last = in_payload ? packet_left == 5'd1 : choice != CHOICE_RDATA;
 

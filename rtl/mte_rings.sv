@@ -26,6 +26,8 @@ module mte_rings (
   input  logic [10:0] commit_count,
 
   input  logic [6:0]  pig_node,
+  input  logic        notify_offer,
+  input  logic [6:0]  notify_node,
   output logic        pig_credit_valid,
   output logic [3:0]  pig_credit_ring,
   output logic [3:0]  pig_credit_session,
@@ -207,11 +209,13 @@ module mte_rings (
   endfunction
 
   // credit offer and credit due, lowest ring first
-  // the offer takes a due ring of the node before one that has not waited
+  // a notify's offer leaves out the rings of its node that are not yet due, when one is. the mask comes
+  // from flops and joins the ring's owed flag, so that the node compare stays the last step
   logic [RINGS-1:0] owes;
-  logic [RINGS-1:0] offer_request;
   logic [RINGS-1:0] due_request;
-  logic [RINGS-1:0] offer_due;
+  logic [RINGS-1:0] notify_due;
+  logic [RINGS-1:0] offered;
+  logic [RINGS-1:0] offer_request;
   logic [RINGS-1:0] offer_first;
   logic [RINGS-1:0] due_first;
   logic [3:0]       offer_ring;
@@ -219,13 +223,16 @@ module mte_rings (
   always_comb begin
     for (int ring = 0; ring < RINGS; ring++) begin
       owes[ring] = owed[ring] != '0;
-      offer_request[ring] = owes[ring] && producer[ring] == pig_node;
       due_request[ring] = owes[ring] && wait_count[ring] == '0;
+      notify_due[ring] = due_request[ring] && producer[ring] == notify_node;
     end
-    offer_due = offer_request & due_request;
+    for (int ring = 0; ring < RINGS; ring++) begin
+      offered[ring] = owes[ring] && (!notify_offer || notify_due == '0 || due_request[ring]);
+      offer_request[ring] = offered[ring] && producer[ring] == pig_node;
+    end
     pig_credit_valid = |offer_request;
     credit_due = |due_request;
-    offer_first = offer_due != '0 ? lowest(offer_due) : lowest(offer_request);
+    offer_first = lowest(offer_request);
     due_first = lowest(due_request);
     offer_ring = '0;
     pig_credit_session = '0;
@@ -276,7 +283,7 @@ module mte_rings (
         logic cleared;
         here = access_ring == 4'(ring);
         pending_here = pending_valid && pending_ring == 4'(ring);
-        taken = pig_credit_take && pig_credit_valid && offer_ring == 4'(ring);
+        taken = pig_credit_take && offer_first[ring];
         cleared = control_load[ring] && owner_change;
 
         if (control_load[ring]) begin
