@@ -63,6 +63,7 @@ module mte_spine (
   logic [9:0] cut_flags;
   logic [3:0] cut_total;
   logic [3:0][1:0] engine_drop;
+  logic [7:0] drop_flags;
   logic [3:0] engine_drop_total;
   logic [3:0] engine_drop_events;
   logic [1:0] mesh_input_drop_events;
@@ -212,10 +213,12 @@ module mte_spine (
   end
 
   // engine packets for the mesh dropped while the link is inactive
+  assign drop_flags = engine_drop;
+
   always_comb begin
     engine_drop_total = '0;
     for (int index = 0; index < 8; index++) begin
-      engine_drop_total = engine_drop_total + 4'(engine_drop[index / 2][index % 2]);
+      engine_drop_total = engine_drop_total + 4'(drop_flags[index]);
     end
   end
 

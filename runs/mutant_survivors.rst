@@ -65,11 +65,11 @@ removed, where the original loses the push and the mutant overwrites the
 eighth entry. The plan (Transactions, Acknowledgements and credit
 returns) rules this out, since a WRITE whose last flit would owe a ninth
 waits in the receive buffer, and the receive unit pops a last flit only
-while the responder is not full, no push is under way and no other last
-flit is held. At the responder's own ports the push is free, and the
-sign-off proof left the mutant undecided within its minute. The draw
-placed it in ``u_engine2``, and the four copies and the engine alone have
-the same RTL.
+while the kept entries, the push of this cycle and a held last flit
+leave an entry for it. At the responder's own ports the push is free,
+and the sign-off proof left the mutant undecided within its minute. The
+draw placed it in ``u_engine2``, and the four copies and the engine
+alone have the same RTL.
 
 ``formal/mutant_90/proof.sby`` has two tasks, both k-induction with
 yices at depth 4, which is two clock cycles because the clock gates need
@@ -77,15 +77,17 @@ yices at depth 4, which is two clock cycles because the clock gates need
 flop starts from zero, as in the sign-off proofs.
 
 - ``responder``: ``miter.sv`` holds the original and the mutated
-  responder on the same inputs, assumes no push while ``ack_full`` and
-  asserts every output equal in every cycle. The invariant that makes it
-  inductive is also asserted: every other register equal, at most eight
-  owed, at most one removal pending and below the count, ``owed_aged``
-  only with an entry owed, and the entries below the count equal.
+  responder on the same inputs, assumes no push while eight are kept
+  (``owed_kept``) and asserts every output equal in every cycle. The
+  invariant that makes it inductive is also asserted: every other
+  register equal, at most eight owed, at most one removal pending and
+  below the count, ``owed_aged`` only with an entry owed, and the
+  entries below the count equal.
 - ``environment``: ``environment.sv`` holds the original ``mte_engine``
   with its memory macros cut to free outputs and asserts that at most
-  eight are owed, and at most seven whenever a last write flit is held or
-  a push arrives, which gives the assumption of the first task.
+  eight are owed and that the kept entries, a push and a held last write
+  flit never add up to more than eight, which gives the assumption of the
+  first task.
 
 In the engine the receive unit keeps the assumption, so the mutated
 responder answers exactly as the original, and the mutated engine and

@@ -28,7 +28,7 @@ module spine_latency_tb;
   logic [1:0] mesh_rx_credit;
   logic mesh_up;
   logic peer_up;
-  logic [1:0] mesh_drop_events;
+  logic [3:0] mesh_drop_events;
   logic [3:0] mesh_abort_events;
 
   always #5 clk = ~clk;

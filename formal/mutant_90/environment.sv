@@ -36,17 +36,20 @@ module mutant_90_environment (
 
   mte_engine u_engine (.*);
 
-  // An acknowledgement is pushed in the cycle after the commit of its WRITE's last flit, and that flit leaves
-  // the receive buffer only while the responder has room and no other last flit or push is under way, so the
-  // count cannot grow between the two.
+  // An acknowledgement is pushed in the cycle after the commit of its WRITE's last flit, and that flit leaves the
+  // receive buffer only while the kept entries, this cycle's push and a held last flit leave an entry for it, so
+  // the three together never exceed eight.
   always_comb begin
     assert (u_engine.u_responder.owed_count <= 4'd8);
     assert ((u_engine.u_responder.owed_removed & (u_engine.u_responder.owed_removed - 1'b1)) == '0);
     for (int entry = 0; entry < 8; entry++) begin
       assert (!u_engine.u_responder.owed_removed[entry] || 4'(entry) < u_engine.u_responder.owed_count);
     end
-    assert (!u_engine.u_receive.write_vc0_last || (u_engine.u_responder.owed_count <= 4'd7 && !u_engine.u_receive.ack_push));
-    assert (!u_engine.u_receive.ack_push || u_engine.u_responder.owed_count <= 4'd7);
+    assert (5'(u_engine.u_responder.owed_kept) + 5'(u_engine.u_receive.ack_push)
+            + 5'(u_engine.u_receive.write_vc0_last) <= 5'd8);
+
+    // assumed by the responder task
+    assert (!u_engine.u_receive.ack_push || u_engine.u_responder.owed_kept <= 4'd7);
   end
 
 endmodule

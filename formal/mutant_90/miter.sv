@@ -26,6 +26,7 @@ module mutant_90_miter (
   input  logic         vc1_ready,
   input  logic [6:0]   pig_node,
   input  logic         pig_ack_take,
+  input  logic         offer_taken,
   input  logic         credit_due,
   input  logic [6:0]   credit_due_node
 );
@@ -33,7 +34,9 @@ module mutant_90_miter (
   typedef struct packed {
     logic         rdq_full;
     logic         rej_full;
+    logic         rej_almost_full;
     logic         ack_full;
+    logic         ack_almost_full;
     logic         resp_req;
     logic [9:0]   resp_addr;
     logic         vc1_valid;
@@ -41,6 +44,7 @@ module mutant_90_miter (
     logic         vc1_last;
     logic         vc1_header;
     logic [6:0]   vc1_node;
+    logic         vc1_notify;
     logic         pig_ack_valid;
     logic [19:0]  pig_ack_tag;
   } ports_t;
@@ -48,35 +52,29 @@ module mutant_90_miter (
   ports_t original;
   ports_t mutated;
 
+  // Inputs bind by name, so that a port missing here stops the elaboration instead of being left free in
+  // each copy.
   mte_responder u_original (
-    .clk, .rst_n, .scan_en, .node_id, .notify_delay,
-    .rdq_push, .rdq_node, .rdq_tag, .rdq_source_addr, .rdq_length, .rdq_target_addr, .rdq_full(original.rdq_full),
-    .rej_push, .rej_node, .rej_tag, .rej_reason, .rej_ring, .rej_session, .rej_credits, .rej_full(original.rej_full),
-    .ack_push, .ack_node, .ack_tag, .ack_full(original.ack_full),
-    .resp_req(original.resp_req), .resp_addr(original.resp_addr), .resp_grant, .resp_rvalid, .resp_rdata,
-    .vc1_valid(original.vc1_valid), .vc1_flit(original.vc1_flit), .vc1_last(original.vc1_last),
-    .vc1_header(original.vc1_header), .vc1_node(original.vc1_node), .vc1_ready,
-    .pig_node, .pig_ack_valid(original.pig_ack_valid), .pig_ack_tag(original.pig_ack_tag), .pig_ack_take,
-    .credit_due, .credit_due_node
+    .*, .rdq_full(original.rdq_full), .rej_full(original.rej_full), .rej_almost_full(original.rej_almost_full),
+    .ack_full(original.ack_full), .ack_almost_full(original.ack_almost_full), .resp_req(original.resp_req),
+    .resp_addr(original.resp_addr), .vc1_valid(original.vc1_valid), .vc1_flit(original.vc1_flit),
+    .vc1_last(original.vc1_last), .vc1_header(original.vc1_header), .vc1_node(original.vc1_node),
+    .vc1_notify(original.vc1_notify), .pig_ack_valid(original.pig_ack_valid), .pig_ack_tag(original.pig_ack_tag)
   );
 
   mte_responder_mutated u_mutated (
-    .clk, .rst_n, .scan_en, .node_id, .notify_delay,
-    .rdq_push, .rdq_node, .rdq_tag, .rdq_source_addr, .rdq_length, .rdq_target_addr, .rdq_full(mutated.rdq_full),
-    .rej_push, .rej_node, .rej_tag, .rej_reason, .rej_ring, .rej_session, .rej_credits, .rej_full(mutated.rej_full),
-    .ack_push, .ack_node, .ack_tag, .ack_full(mutated.ack_full),
-    .resp_req(mutated.resp_req), .resp_addr(mutated.resp_addr), .resp_grant, .resp_rvalid, .resp_rdata,
-    .vc1_valid(mutated.vc1_valid), .vc1_flit(mutated.vc1_flit), .vc1_last(mutated.vc1_last),
-    .vc1_header(mutated.vc1_header), .vc1_node(mutated.vc1_node), .vc1_ready,
-    .pig_node, .pig_ack_valid(mutated.pig_ack_valid), .pig_ack_tag(mutated.pig_ack_tag), .pig_ack_take,
-    .credit_due, .credit_due_node
+    .*, .rdq_full(mutated.rdq_full), .rej_full(mutated.rej_full), .rej_almost_full(mutated.rej_almost_full),
+    .ack_full(mutated.ack_full), .ack_almost_full(mutated.ack_almost_full), .resp_req(mutated.resp_req),
+    .resp_addr(mutated.resp_addr), .vc1_valid(mutated.vc1_valid), .vc1_flit(mutated.vc1_flit),
+    .vc1_last(mutated.vc1_last), .vc1_header(mutated.vc1_header), .vc1_node(mutated.vc1_node),
+    .vc1_notify(mutated.vc1_notify), .pig_ack_valid(mutated.pig_ack_valid), .pig_ack_tag(mutated.pig_ack_tag)
   );
 
   `define SAME(name) assert (u_original.name == u_mutated.name)
 
   always_comb begin
-    // the receive unit never pushes while eight acknowledgements are owed, as the environment task proves
-    assume (!(ack_push && original.ack_full));
+    // the receive unit pushes only while at most seven acknowledgements are kept, as the environment task proves
+    assume (!ack_push || u_original.owed_kept <= 4'd7);
 
     assert (original == mutated);
 
@@ -154,11 +152,13 @@ module mutant_90_miter (
     `SAME(prefer_short);
     `SAME(due);
     `SAME(due_node);
+    `SAME(due_taken);
     `SAME(notify_pause);
 
     // owed acknowledgements
-    // An entry at or above the count is free, and the mutant writes the new acknowledgement into the last free
-    // one as well, so the entries agree only below the count.
+    // An entry at or above the count is free. The mutant also writes a pushed acknowledgement into the last
+    // entry, which is then either free or the entry that the push fills anyway, so the entries agree only below
+    // the count.
     `SAME(owed_count);
     `SAME(owed_removed);
     `SAME(owed_aged);

@@ -28,7 +28,7 @@ module mte_spine_late (
   output logic                 mesh_up,
   input  logic                 mesh_peer_up,
   output logic                 peer_up,
-  output logic [1:0]           mesh_drop_events,
+  output logic [3:0]           mesh_drop_events,
   output logic [3:0]           mesh_abort_events
 );
 
