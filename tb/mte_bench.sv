@@ -27,6 +27,8 @@ package mte_bench_pkg;
     longint reset_start = 0;
     bit csr_busy = 0;
     int csr_limit = 400;
+    int ack_rises = 0;
+    realtime ack_rise_time = 0;
     // core port
     function int core_post(int e, bit write, int addr, logic [63:0] data);
       return ports[e].post(write, 13'(addr), data);
@@ -1120,6 +1122,90 @@ package mte_bench_pkg;
       end
     endtask
 
+    // a NODE_ID write on the register port, with rst_n asserted offset ns after csr_req rose and held
+    // for 12 clk cycles, and csr_req lowered gap reg_clk cycles after csr_ack is seen
+    task reset_transfer(int e, logic [31:0] value, real offset, int gap);
+      realtime fall_time;
+      realtime release_time;
+      logic [31:0] rdata;
+      logic [31:0] expected;
+      bit error;
+      bit acked_before;
+      longint start;
+      int rises;
+      int edges;
+      while (csr_busy)
+        @(posedge vif.reg_clk);
+      csr_busy = 1;
+      @(posedge vif.reg_clk);
+      vif.csr_write <= 1;
+      vif.csr_addr <= 16'(csr_reg(e, REG_NODE_ID));
+      vif.csr_wdata <= value;
+      vif.csr_req <= 1;
+      rises = ack_rises;
+      fork
+        begin
+          #(offset);
+          fall_time = $realtime;
+          vif.rst_n = 0;
+          reset_start = cycle;
+          mesh_up_allowed = 0;
+          mesh_up_change = cycle;
+          model.reset();
+          router.forget_engines();
+          repeat (12) @(posedge vif.clk);
+          #(period_ns * 0.5);
+          release_time = $realtime;
+          vif.rst_n = 1;
+        end
+        begin
+          start = reg_cycle;
+          @(posedge vif.reg_clk);
+          while (!vif.csr_ack && reg_cycle - start < 100)
+            @(posedge vif.reg_clk);
+          if (!vif.csr_ack) begin
+            fail($sformatf("no csr_ack for 100 reg_clk cycles, rst_n %.1f ns after csr_req", offset));
+          end else begin
+            repeat (gap) @(posedge vif.reg_clk);
+            vif.csr_req <= 0;
+
+            // csr_ack falls at the second edge at which csr_req is low
+            edges = 0;
+            while (vif.csr_ack && edges < 8) begin
+              @(posedge vif.reg_clk);
+              edges++;
+            end
+            if (edges != 3)
+              fail($sformatf("csr_ack fell at the reg_clk edge %0d after csr_req fell, 2 expected, rst_n %.1f ns after csr_req", edges - 1, offset));
+          end
+        end
+      join
+      repeat (4) @(posedge vif.reg_clk);
+      csr_busy = 0;
+
+      // one acknowledge, and the write made after the release unless it was acknowledged before rst_n fell
+      if (ack_rises - rises != 1)
+        fail($sformatf("csr_ack rose %0d times for one transfer, rst_n %.1f ns after csr_req", ack_rises - rises, offset));
+      acked_before = ack_rise_time <= fall_time;
+      if (!acked_before && ack_rise_time < release_time)
+        fail($sformatf("csr_ack rose %.1f ns after rst_n fell and before its release", ack_rise_time - fall_time));
+      expected = acked_before ? 0 : 32'(value[6:0]);
+      csr_rw(0, csr_reg(e, REG_NODE_ID), 0, rdata, error);
+      if (error || rdata != expected)
+        fail($sformatf("engine %0d NODE_ID reads %h after a write of %h acknowledged %s, expected %h (rst_n %.1f ns after csr_req)",
+        e, rdata, value, acked_before ? "before rst_n fell" : "after the release", expected, offset));
+      model.eng[e].node_id = int'(expected);
+    endtask
+
+    task regport_reset_sweep();
+      for (int step = 0; step < 100; step++)
+        reset_transfer(step % 4, 32'(1 + step), 0.5 * step, step % 3);
+      for (int e = 0; e < 4; e++)
+        check_engine(e, 1);
+      for (int a = 0; a <= 4; a++)
+        csr_check(a, 1);
+    endtask
+
     task test_regport();
       int unmapped[$];
       logic [31:0] patterns[$];
@@ -1385,6 +1471,7 @@ package mte_bench_pkg;
         fail("core port write of NOTIFY_DELAY 44 cycles after the register port request was lost");
       reg_write(1, REG_NOTIFY_DELAY, 32);
       finish_traffic(2000);
+      regport_reset_sweep();
     endtask
 
     // a ring disabled and enabled again in mid-traffic
@@ -1852,6 +1939,86 @@ package mte_bench_pkg;
       finish_traffic(3000);
     endtask
 
+    // a WRITE for the mesh posted while the quad enable bit is 0 is dropped at once, and the next
+    // descriptor's WRITE to another engine is delivered behind it
+    task mesh_drop_write();
+      logic [127:0] plan[$];
+      store_fill(1, 200, 16, 3);
+      dest_config(1, 2, R0, 6, 2, 50, 50);
+      router.setup_ring(R0, 6, node(1), 2, 50);
+      ring_config(3, 8, 800, 40, node(1), 3);
+      dest_config(1, 3, node(3), 8, 3, 40, 40);
+      plan.push_back(write_desc(10, R0, 6, 200, 8));
+      plan.push_back(write_desc(11, node(3), 8, 200, 8));
+      post_descs(1, plan);
+      repeat (60) @(posedge vif.clk);
+      csr_check(3, 1);
+      reg_check(3, reg_ring_tail(8), 1);
+      store_check(3, 800, 9);
+    endtask
+
+    // an acknowledgement for the mesh that leaves while the link is down holds back no RDATA of its engine
+    task mesh_held_answer();
+      logic [127:0] plan[$];
+      mte_item item;
+      int taken;
+      store_fill(0, 100, 8, 2);
+      reg_write(0, REG_NOTIFY_DELAY, 60);
+      ring_config(0, 5, 600, 40, R1, 3);
+      router.setup_dest(R1, 0, 5, 3, 40, 40);
+      item = router.send_write(R1, 0, 5, 2);
+      wait_sent(item, 3, 300);
+      repeat (4) @(posedge vif.clk);
+      csr_set(1, 0);
+      if (!router.requests.exists(router.request_key(R1, item.tag)))
+        fail("engine 0 acknowledged R1's WRITE before the link went down");
+      repeat (200) @(posedge vif.clk);
+      plan.push_back(read_desc(20, node(0), 100, 8, 400));
+      post_descs(2, plan);
+      wait_cq(2, model.eng[2].cq.size(), 150);
+      cq_service(2, taken);
+      store_check(2, 400, 8);
+      csr_check(3, 1);
+      reg_write(0, REG_NOTIFY_DELAY, 32);
+      link_up();
+    endtask
+
+    // the quad enable bit falls while packets stream both ways
+    task mesh_enable_cut();
+      logic [127:0] plan[$];
+      mte_item item;
+      longint start;
+      int taken;
+      dest_config(1, 1, R0, 4, 2, 200, 200);
+      router.setup_ring(R0, 4, node(1), 2, 200);
+      plan.push_back(write_desc(6, R0, 4, 0, 150));
+      post_descs(1, plan);
+      start = cycle;
+      while (!(router.rx_open[0] && router.rx_buf[0].size() >= 20) && cycle - start < 500)
+        @(posedge vif.clk);
+      item = router.send_write(R0, 3, 0, 80);
+      wait_sent(item, 10, 300);
+      csr_set(1, 0);
+      repeat (40) @(posedge vif.clk);
+      csr_check(3, 1);
+      csr_check(4, 1);
+      link_up();
+      wait_cq(1, model.eng[1].cq.size(), 1000);
+      cq_service(1, taken);
+      reg_check(3, REG_REJECT_COUNT, 1);
+      reg_check(3, reg_ring_tail(0), 1);
+
+      // the REJECT of the cut delivery was dropped, so ring 0 takes a new session
+      reg_write(3, reg_ring_ctrl(0), 32'((R0 << 8) | (1 << 16)));
+      ring_config(3, 0, 0, 100, R0, 2);
+      router.setup_dest(R0, 3, 0, 2, 100, 100);
+      void'(router.send_write(R0, 3, 0, 20));
+      wait_mesh(500);
+      repeat (20) @(posedge vif.clk);
+      reg_check(3, reg_ring_tail(0), 1);
+      ring_service(3, 0, 1);
+    endtask
+
     // traffic before enable, misrouted packets, cut packets
     task test_mesh();
       logic [127:0] plan[$];
@@ -1870,12 +2037,12 @@ package mte_bench_pkg;
         reg_write(e, REG_TIMEOUT, 600);
       end
 
-      // a READ for the mesh waits for the link
+      // a READ for the mesh is dropped before the quad is enabled
       plan.push_back(read_desc(1, R1, 0, 20, 300));
       post_descs(2, plan);
       repeat (100) @(posedge vif.clk);
       if (vif.mesh_up)
-        fail("mesh_up high previous the quad is enabled");
+        fail("mesh_up high before the quad is enabled");
 
       // headers while the link is down are ignored and counted
       item = new();
@@ -1900,10 +2067,13 @@ package mte_bench_pkg;
       repeat (30) @(posedge vif.clk);
       csr_check(3, 1);
       csr_check(2, 1);
+      mesh_drop_write();
       link_up();
-      wait_cq(2, 1, 1000);
+      wait_cq(2, model.eng[2].cq.size(), 1000);
       cq_service(2, taken);
       store_check(2, 300, 20);
+      wait_cq(1, model.eng[1].cq.size(), 1000);
+      cq_service(1, taken);
 
       // packets for other quads are dropped, never routed back to the mesh
       item = new();
@@ -1932,6 +2102,7 @@ package mte_bench_pkg;
       csr_check(3, 1);
       router.check_credits_home();
       csr_set(3, 0);
+      mesh_held_answer();
 
       // engine drops: unknown kind, wrong node, with their fields ignored
       dest_config(1, 0, R0, 0, 0, 10, 40);
@@ -1987,9 +2158,7 @@ package mte_bench_pkg;
       router.set_peer_up(0);
       repeat (10) @(posedge vif.clk);
 
-      // engine 0 stores other deliveries while the link is down; its answers on VC1 may wait
-      // behind its REJECT for the mesh, so engine 2 gets a long TIMEOUT
-      reg_write(2, REG_TIMEOUT, 4000);
+      // engine 0 stores and answers other deliveries while the link is down
       store_fill(2, 0, 16, 2);
       ring_config(0, 2, 700, 40, node(2), 1);
       dest_config(2, 0, node(0), 2, 1, 40, 40);
@@ -2000,21 +2169,25 @@ package mte_bench_pkg;
       reg_check(0, reg_ring_tail(2), 1);
       reg_check(0, reg_ring_tail(1), 1);
       store_check(0, 700, 9);
-      repeat (200) @(posedge vif.clk);
+      wait_cq(2, model.eng[2].cq.size(), 300);
+      cq_service(2, taken);
       csr_check(4, 1);
       router.set_peer_up(1);
       wait_mesh(1000);
-      wait_cq(2, 2, 1000);
-      cq_service(2, taken);
-      wait_cq(1, 1, 1500);
+      wait_cq(1, model.eng[1].cq.size(), 1500);
       cq_service(1, taken);
       reg_check(0, REG_REJECT_COUNT, 1);
+
+      // the REJECT of the cut delivery was dropped while the link was down, so ring 1 takes a new session
+      reg_write(0, reg_ring_ctrl(1), 32'((R0 << 8) | (4 << 16)));
+      ring_config(0, 1, 512, 100, R0, 5);
+      router.setup_dest(R0, 0, 1, 5, 100, 100);
 
       // a new packet from engine 1 after link-up is framed from its header
       plan.delete();
       plan.push_back(write_desc(4, R0, 4, 0, 8));
       post_descs(1, plan);
-      wait_cq(1, 2, 1000);
+      wait_cq(1, model.eng[1].cq.size(), 1000);
       cq_service(1, taken);
 
       // an RDATA cut by the link loss, and the rest of it after link-up
@@ -2046,12 +2219,13 @@ package mte_bench_pkg;
         held.item.stale_answers = 1;
         router.push(held.item);
       end
-      wait_cq(3, 1, 1000);
+      wait_cq(3, model.eng[3].cq.size(), 1000);
       cq_service(3, taken);
       wait_mesh(500);
       repeat (20) @(posedge vif.clk);
       store_check(3, 400, 40);
       reg_check(3, REG_STALE_COUNT, 1);
+      mesh_enable_cut();
       csr_check(4, 1);
       csr_set(4, 32'h1);
       csr_check(4, 1);
@@ -2092,6 +2266,25 @@ package mte_bench_pkg;
       wait_mesh(2000);
       finish_traffic(4000);
       store_check(2, 512, 512);
+    endtask
+
+    // two READs from two nodes whose headers come one cycle apart, with the responder idle, are both served
+    task test_read_pair();
+      mte_item first;
+      mte_item second;
+      bring_up(1);
+      for (int e = 0; e < 4; e++)
+        store_fill(e, 64, 32, 2);
+      for (int e = 0; e < 4; e++) begin
+        wait_mesh(1000);
+        repeat (20) @(posedge vif.clk);
+        first = router.send_read(R0, e, 64, 16, 0, 0);
+        second = router.send_read(R1, e, 80, 16, 0, 0);
+        wait_mesh(1000);
+        if (second.first_cycle - first.first_cycle != 1)
+          fail($sformatf("READ headers to engine %0d sent %0d cycles apart, 1 intended", e, second.first_cycle - first.first_cycle));
+      end
+      finish_traffic(2000);
     endtask
 
     // a long READ beside deliveries
@@ -2251,6 +2444,9 @@ package mte_bench_pkg;
         owed_ages(e);
         eighth_ack(e);
         ack_beside_rejects(e);
+        notify_beside_blocked(e);
+        if (e == 0)
+          notify_race(e);
         self_traffic(e);
       end
       finish_traffic(4000);
@@ -2341,7 +2537,27 @@ package mte_bench_pkg;
       reg_write(e, REG_NOTIFY_DELAY, 12);
     endtask
 
+    // credits still owed to remote producers
+    task wait_owed(int e, int limit);
+      longint start;
+      int owed;
+      start = cycle;
+      forever begin
+        owed = 0;
+        for (int r = 0; r < 16; r++)
+          owed += model.eng[e].owed_remote[r];
+        if (owed == 0)
+          return;
+        if (cycle - start > limit) begin
+          fail($sformatf("engine %0d still owes %0d credits to its producers after %0d cycles", e, owed, limit));
+          return;
+        end
+        @(posedge vif.clk);
+      end
+    endtask
+
     // a WRITE header that leaves while REJECTs wait for VC1 credits carries the acknowledgement owed to its node
+    // a NOTIFY that waits would take the offer, so the step starts with no credits owed
     task ack_beside_rejects(int e);
       logic [127:0] plan[$];
       mte_item item;
@@ -2350,6 +2566,7 @@ package mte_bench_pkg;
       int key;
       int taken;
       wait_mesh(500);
+      wait_owed(e, 400);
       repeat (60) @(posedge vif.clk);
       reg_write(e, REG_NOTIFY_DELAY, 200);
       item = router.send_write(R1, e, 3, 1);
@@ -2377,6 +2594,71 @@ package mte_bench_pkg;
       wait_cq(e, model.eng[e].cq.size(), 500);
       cq_service(e, taken);
       ring_service(e, 3, 1);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // a NOTIFY that waits beside a VC0 header without a credit, after a VC1 flit, takes the acknowledgement
+    task notify_beside_blocked(int e);
+      logic [127:0] plan[$];
+      mte_item item;
+      longint start;
+      int count;
+      int taken;
+      wait_mesh(500);
+      wait_owed(e, 400);
+      reg_write(e, REG_NOTIFY_DELAY, 40);
+
+      // the router keeps its VC0 credits, so that the fourth WRITE header waits for a credit
+      router.hold_returns[0] = 1;
+      count = router.packets_from_quad;
+      for (int i = 0; i < 4; i++)
+        plan.push_back(write_desc(96 + i, R1, 10 + e, 4 * i, 3));
+      post_descs(e, plan);
+      start = cycle;
+      while (router.packets_from_quad < count + 2 && cycle - start < 300)
+        @(posedge vif.clk);
+      repeat (30) @(posedge vif.clk);
+
+      // an acknowledgement owed to R1, then a REJECT to R0 on VC1
+      item = router.send_write(R1, e, 8, 1);
+      wait_sent(item, 2, 300);
+      repeat (5) @(posedge vif.clk);
+      void'(router.send_read(R0, e, 1020, 8, 0, 0));
+      wait_answer(item, 300);
+      check_answer_time(e, item, 40, 30);
+      router.hold_returns[0] = 0;
+      wait_mesh(1000);
+      wait_cq(e, model.eng[e].cq.size(), 500);
+      cq_service(e, taken);
+      ring_service(e, 8, 1);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // a header to R1 that takes the oldest acknowledgement in the cycle in which a NOTIFY is chosen for
+    // it, swept across that cycle, after which the NOTIFY may carry only what has waited NOTIFY_DELAY
+    task notify_race(int e);
+      mte_item burst[3];
+      longint due;
+      wait_mesh(500);
+      wait_owed(e, 400);
+      reg_write(e, REG_NOTIFY_DELAY, 31);
+      for (int offset = 0; offset <= 16; offset++) begin
+        for (int i = 0; i < 3; i++) begin
+          burst[i] = router.send_write(R1, e, 1 + i, 1);
+          wait_sent(burst[i], 2, 300);
+          repeat (6) @(posedge vif.clk);
+        end
+        due = burst[0].last_cycle + 31 + offset;
+        while (cycle < due)
+          @(posedge vif.clk);
+        void'(router.send_read(R1, e, 0, 1, 0, 0));
+        foreach (burst[i])
+          wait_answer(burst[i], 300);
+        wait_mesh(300);
+        for (int i = 0; i < 3; i++)
+          ring_service(e, 1 + i, 1);
+        wait_owed(e, 400);
+      end
       reg_write(e, REG_NOTIFY_DELAY, 12);
     endtask
 
@@ -2732,6 +3014,101 @@ package mte_bench_pkg;
         reg_check(e, reg_dest_credit(1), 1);
         reg_check(e, REG_REJECT_COUNT, 1);
       end
+
+      // the REJECT of the cut WRITE was dropped while the link was down, so ring 2 takes a new session
+      reg_write(e, reg_ring_ctrl(2), 32'((R1 << 8) | (1 << 16)));
+      ring_config(e, 2, 300, 100, R1, 2);
+      router.setup_dest(R1, e, 2, 2, 100, 100);
+      csr_check(3, 1);
+      csr_check(4, 1);
+    endtask
+
+    function mte_item reject_for(int e, int tag, int reason);
+      mte_item item;
+      item = new();
+      item.vc = 1;
+      item.kind = KIND_REJECT;
+      item.remote = R1;
+      item.target = node(e);
+      item.flits.push_back(header_reject(node(e), R1, tag, reason, 0, 0, 0));
+      return item;
+    endfunction
+
+    // a packet of a READ whose header follows at once the packet that completed the READ's slot is stale
+    task closing_answers(int e);
+      logic [127:0] plan[$];
+      mte_remote peer;
+      mte_held held;
+      mte_item item;
+      mte_item next;
+      mte_item parts[4];
+      int taken;
+      peer = router.remote(R1);
+
+      // a REJECT, then the final RDATA, each followed by an RDATA and a REJECT of the same READ
+      for (int step = 0; step < 4; step++) begin
+        peer.policy.push_back(HOLD);
+        plan.delete();
+        plan.push_back(read_desc(30 + step, R1, 40, 4, 860));
+        post_descs(e, plan);
+        wait_expect_tx_empty(e, 500);
+        held = peer.held.pop_front();
+        if (step < 2) begin
+          item = reject_for(e, held.tag, 1);
+          held.note.status = 8 + 1;
+        end else begin
+          item = held.item;
+          for (int i = 0; i < 4; i++)
+            model.eng[e].write_flit(860 + i, item.flits[i + 1], '1);
+          held.note.status = 0;
+        end
+        if (step % 2 == 0)
+          next = router.rdata_item(peer, e, held.tag, 864, 44, 4, 1);
+        else
+          next = reject_for(e, held.tag, 1);
+        next.stale_answers = 1;
+        router.push(item);
+        router.push(next);
+        wait_mesh(300);
+        wait_cq(e, model.eng[e].cq.size(), 300);
+        cq_service(e, taken);
+        reg_check(e, REG_STALE_COUNT, 1);
+      end
+      store_check(e, 860, 8);
+
+      // four packets of a READ, the second cut by a link loss and the other two close behind it
+      peer.policy.push_back(HOLD);
+      plan.delete();
+      plan.push_back(read_desc(34, R1, 48, 16, 880));
+      post_descs(e, plan);
+      wait_expect_tx_empty(e, 500);
+      held = peer.held.pop_front();
+      for (int i = 0; i < 4; i++) begin
+        parts[i] = router.rdata_item(peer, e, held.tag, 880 + 4 * i, 48 + 4 * i, 4, i == 3);
+        parts[i].note = held.note;
+      end
+      for (int i = 0; i < 4; i++)
+        model.eng[e].write_flit(880 + i, parts[0].flits[i + 1], '1);
+      router.push(parts[0]);
+      parts[1].hold_after = 3;
+      router.push(parts[1]);
+      wait_sent(parts[1], 3, 300);
+      repeat (10) @(posedge vif.clk);
+
+      // the router's level stays low for two cycles, as after a single cycle it would count a credit
+      // pulse that the quad owed from before the loss
+      router.set_peer_up(0);
+      repeat (2) @(posedge vif.clk);
+      router.set_peer_up(1);
+      parts[2].stale_answers = 1;
+      parts[3].stale_answers = 1;
+      router.push(parts[2]);
+      router.push(parts[3]);
+      wait_mesh(300);
+      wait_cq(e, model.eng[e].cq.size(), 300);
+      cq_service(e, taken);
+      reg_check(e, REG_STALE_COUNT, 1);
+      store_check(e, 880, 16);
       csr_check(4, 1);
     endtask
 
@@ -2785,6 +3162,7 @@ package mte_bench_pkg;
         lost_packets(e);
         wrong_kind(e);
         fields_applied(e);
+        closing_answers(e);
       end
       finish_traffic(3000);
       for (int e = 0; e < 4; e++)
@@ -2836,6 +3214,7 @@ package mte_bench_pkg;
         "reads": begin
           test_read_flood();
           test_long_read();
+          test_read_pair();
         end
         default: fail($sformatf("unknown test %s", test));
       endcase

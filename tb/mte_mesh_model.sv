@@ -53,6 +53,10 @@ package mte_mesh_pkg;
     bit allow_busy;
     bit allow_cut;
     int received = 0;
+    longint stored_cycle = 0;
+    int notify_delay = 0;
+    longint cut_cycle = -1;
+    bit cut_started = 0;
     logic [127:0] data[$];
     logic [127:0] mask[$];
   endclass
@@ -341,6 +345,8 @@ package mte_mesh_pkg;
         request = requests[request_key(item.remote, item.tag)];
         request.reason = 7;
         request.allow_cut = !started;
+        request.cut_cycle = cycle;
+        request.cut_started = started;
         if (started) begin
           model.mesh_abort++;
           model.eng[e].reject++;
@@ -352,6 +358,45 @@ package mte_mesh_pkg;
         for (int i = 0; i < item.len; i++)
           model.eng[e].known[(item.tgt_addr + i) % STORE_FLITS] = '0;
       end
+    endfunction
+
+    // engine packets for the mesh that the spine drops while the link is inactive
+    // the drop is not seen at the ports, so a packet is taken as dropped once the link has stayed down
+    // for 40 cycles after it was posted, and an answer once it has stayed down well past its due cycle
+    function void drop_while_down();
+      longint since;
+      longint due;
+      int keys[$];
+      mte_request request;
+      for (int e = 0; e < 4; e++)
+        while (model.expect_tx[e].size() > 0) begin
+          since = model.expect_tx[e][0].queued > inactive_since ? model.expect_tx[e][0].queued : inactive_since;
+          if (cycle - since < 40)
+            break;
+          model.drop_for_mesh(e);
+        end
+
+      // the REJECT of a cut WRITE, and an acknowledgement that would have left in a NOTIFY
+      foreach (requests[key]) begin
+        request = requests[key];
+        if (request.kind != KIND_WRITE)
+          continue;
+        if (request.cut_cycle >= 0) begin
+          if (cycle - request.cut_cycle >= 20) begin
+            if (request.cut_started)
+              model.mesh_drop++;
+            keys.push_back(key);
+          end
+        end else if (request.reason == 0 && request.stored_cycle > 0) begin
+          due = request.stored_cycle + request.notify_delay;
+          if (inactive_since + 2 <= due && cycle >= due + 40) begin
+            model.mesh_drop++;
+            keys.push_back(key);
+          end
+        end
+      end
+      foreach (keys[i])
+        requests.delete(keys[i]);
     endfunction
 
     // header fields that the engines must act on
@@ -466,6 +511,8 @@ package mte_mesh_pkg;
         if (reason != 0)
           model.eng[e].reject++;
         request.reason = reason;
+        request.stored_cycle = cycle;
+        request.notify_delay = model.eng[e].notify_delay;
       end else if (item.kind == KIND_READ) begin
         request = new();
         request.remote = item.remote;
@@ -504,6 +551,35 @@ package mte_mesh_pkg;
       else if (request.reason != 0)
         fail($sformatf("engine %0d acknowledged tag %h, reject %0d expected", e, tag, request.reason));
       requests.delete(key);
+    endfunction
+
+    // a NOTIFY leaves only to carry an acknowledgement or credits that have waited NOTIFY_DELAY
+    function void check_notify(mte_remote peer, int e, logic [127:0] h);
+      int key;
+      int ring;
+      int limit;
+      bit waited;
+      mte_request request;
+      waited = 0;
+      if (h[89]) begin
+        key = request_key(peer.node, field(h, 88, 69));
+        if (!requests.exists(key))
+          return;
+        request = requests[key];
+        limit = request.notify_delay < model.eng[e].notify_delay ? request.notify_delay : model.eng[e].notify_delay;
+        if (request.stored_cycle > 0 && cycle - request.stored_cycle >= limit)
+          waited = 1;
+      end
+      if (h[68]) begin
+        ring = field(h, 67, 64);
+        limit = model.eng[e].owed_wait[ring] < model.eng[e].notify_delay ? model.eng[e].owed_wait[ring] : model.eng[e].notify_delay;
+        if (model.eng[e].owed_remote[ring] > 0 && cycle - model.eng[e].owed_since[ring] >= limit)
+          waited = 1;
+      end
+      if (!h[89] && !h[68])
+        fail($sformatf("engine %0d NOTIFY to node %0d carries neither an acknowledgement nor credits", e, peer.node));
+      else if (!waited)
+        fail($sformatf("engine %0d NOTIFY to node %0d carries nothing that has waited NOTIFY_DELAY %0d: %h", e, peer.node, model.eng[e].notify_delay, h));
     endfunction
 
     function void take_credit(mte_remote peer, int e, int ring, int session, int count);
@@ -783,6 +859,8 @@ package mte_mesh_pkg;
         fail($sformatf("engine %0d packet for node %0d, which the mesh does not have: %h", e, header_target(h), h));
         return;
       end
+      if (kind == KIND_NOTIFY)
+        check_notify(peer, e, h);
       if (h[89])
         take_ack(peer, e, field(h, 88, 69));
       if (h[68])
@@ -1027,6 +1105,11 @@ package mte_mesh_pkg;
       logic [1:0] pulse;
       int vc;
       cycle++;
+      model.now = cycle;
+      for (int e = 0; e < 4; e++)
+        foreach (model.expect_tx[e][i])
+          if (model.expect_tx[e][i].queued == 0)
+            model.expect_tx[e][i].queued = cycle;
       up = mesh_up && peer_driven;
       if (!up && active) begin
         reset_cut = !rst_n;
@@ -1035,6 +1118,8 @@ package mte_mesh_pkg;
       end
       if (up && !active)
         activate();
+      if (!active && rst_n)
+        drop_while_down();
 
       // flits from the quad
       if (mesh_tx_valid) begin

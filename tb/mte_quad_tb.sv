@@ -8,7 +8,7 @@ module mte_quad_tb;
 
   mte_quad_bus bus ();
   mte_bench bench;
-  int watchdog_cycles = 60000;
+  int watchdog_cycles = 100000;
   logic scan_en = 0;
   logic [56:0] scan_in = '0;
   wire [56:0] scan_out;
@@ -170,6 +170,12 @@ module mte_quad_tb;
     end
     if (bus.mesh_up && !bench.mesh_up_allowed && bench.cycle - bench.mesh_up_change > 8)
       fail("mesh_up high while the quad enable bit is 0");
+    if (!bus.mesh_up && (bus.rst_n || bench.cycle - bench.reset_start >= 2)) begin
+      if (bus.mesh_tx_valid)
+        fail("mesh_tx_valid in a cycle with mesh_up 0");
+      if (bus.mesh_rx_credit != 0)
+        fail($sformatf("mesh_rx_credit %b in a cycle with mesh_up 0", bus.mesh_rx_credit));
+    end
     for (int e = 0; e < 4; e++)
       if (bus.rst_n && irq[e] && !model.eng[e].irq_enable && bench.cycle - bench.irq_write_cycle[e] > 6 && bench.cycle - bench.reset_start > 8)
         fail($sformatf("core%0d_irq high with IRQ_ENABLE 0, %0d cycles after the write", e, bench.cycle - bench.irq_write_cycle[e]));
@@ -179,9 +185,18 @@ module mte_quad_tb;
     end
   end
 
-  always @(posedge bus.reg_clk)
-    if (!bus.rst_n && bus.csr_ack && bench.cycle - bench.reset_start > 8)
-      fail("csr_ack high while rst_n is low");
+  // an acknowledge may stay up into a clk reset, but never rises in one
+  realtime reset_fall = 0;
+
+  always @(negedge bus.rst_n)
+    reset_fall = $realtime;
+
+  always @(posedge bus.csr_ack) begin
+    bench.ack_rises++;
+    bench.ack_rise_time = $realtime;
+    if (!bus.rst_n && $realtime > reset_fall)
+      fail("csr_ack rose while rst_n was low");
+  end
 
   // register port, four-phase on reg_clk
   logic ack_previous = 0;

@@ -214,6 +214,7 @@ package mte_ref_pkg;
     logic [127:0] payload[$];
     logic [127:0] payload_mask[$];
     mte_note note;
+    longint queued = 0;
   endclass
 
   class mte_ring;
@@ -281,6 +282,8 @@ package mte_ref_pkg;
     bit seq_known;
     int seq_base;
     int owed_remote[16];
+    longint owed_since[16];
+    int owed_wait[16];
 
     function new(int index);
       this.index = index;
@@ -329,6 +332,8 @@ package mte_ref_pkg;
         dests[r].credits = 0;
         dests[r].size = 0;
         owed_remote[r] = 0;
+        owed_since[r] = 0;
+        owed_wait[r] = 0;
       end
     endfunction
 
@@ -383,6 +388,7 @@ package mte_ref_pkg;
     int mesh_drop;
     int mesh_abort;
     mte_txpkt expect_tx[4][$];
+    longint now = 0;
 
     function new();
       for (int e = 0; e < 4; e++)
@@ -424,8 +430,20 @@ package mte_ref_pkg;
         eng[p].apply_credit(eng[e].node_id, r, eng[e].rings[r].session, count);
         process(p);
       end else begin
+        if (eng[e].owed_remote[r] == 0) begin
+          eng[e].owed_since[r] = now;
+          eng[e].owed_wait[r] = eng[e].notify_delay;
+        end
         eng[e].owed_remote[r] += count;
       end
+    endfunction
+
+    // an engine packet for the mesh dropped by the spine, whose slot can only time out
+    function void drop_for_mesh(int e);
+      mte_txpkt packet;
+      packet = expect_tx[e].pop_front();
+      packet.note.status = 4;
+      mesh_drop++;
     endfunction
 
     // returns 0 stored, else the reject reason
