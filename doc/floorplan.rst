@@ -558,7 +558,10 @@ the group, in ``func``. Its figures come from the flat reports of the
 quad's fifth pass (closing run) with the engine's fifth pass (runs, Quad
 fifth pass), made by ``make flat-reports`` in one OpenSTA session with
 SS and FF loaded, on the quad's netlist with the engine's netlist for
-every copy and the joined parasitics of both levels. The copies report
+every copy and the joined parasitics of both levels. Both corners read
+the same typical wire parasitics, because the kit has one set of
+extraction rules (Abadan-MTE integration manual, Timing views and flat
+timing). The copies report
 counts ``rst_n`` with the ``cfg_*`` inputs, so the rows of the ``cfg_*``
 inputs and of ``rst_n`` come from one more session on the same inputs,
 loaded the same way, that asked for each alone. For ``rst_n`` the checks are recovery and removal at

@@ -393,15 +393,12 @@ behind it.
      - A new transfer is taken once the acknowledge of the previous one
        has fallen on the ``clk`` side.
 
-Either reset can be asserted alone. While ``rst_n`` is low the
-``reg_clk`` side runs on, and a register port transfer in progress gets
-no ``csr_ack`` until ``rst_n`` is released, when it is made. A transfer
-whose access was made just before ``rst_n`` fell, and whose acknowledge
-had not yet risen, is made again on the freshly reset registers. While
-``reg_rst_n`` is low the ``clk`` domain runs on, and a transfer whose
-request had reached the ``clk`` side is made there exactly once, with
-the held address and data. No port accepts a transfer while the logic
-behind it is in reset.
+Either reset can be asserted alone, and the other domain runs on. While
+``rst_n`` is low, ``csr_ack`` does not rise. How a register port
+transfer that meets either reset is made and acknowledged is given in
+the Abadan-MTE interface manual (Register port) and the Abadan-MTE plan
+(Resets). No port accepts a transfer while the logic behind it is in
+reset.
 
 Mesh link-up
 ------------
@@ -413,17 +410,19 @@ software enables the quad. The link is active while both levels are 1.
 
 When the link becomes active, the spine sets its mesh credit counters to
 zero and announces its depth of eight flits per VC, one credit pulse per
-VC in each of the first eight cycles. The router announces its own depth
-in the same way, at most 31 credits per VC. While the link is inactive,
-the spine sends no flit to the mesh, ignores the flits that arrive,
-counting their headers in ``MESH_DROP_COUNT``, and returns no credits.
-The router discards every flit that arrives while its own level is low.
+VC in each of the first eight cycles, and the router announces its own
+depth in the same way. While the link is inactive, the spine sends no
+flit and no credit pulse to the router and drops the flits that arrive
+from it. It also drops every engine packet for the mesh whose header
+reaches the head of its input buffer, so no engine packet waits for the
+link. ``MESH_DROP_COUNT`` counts the headers of both.
 
 A link loss empties the mesh input buffers, closes every mesh packet that
 an engine output has started with an abort flit, and drops the rest of
-any engine packet that has started to the mesh. Packets from the engines
-wait in the spine until the link is active again. The rules and the
-software's part after a loss are in the Abadan-MTE plan (Mesh link-up).
+any engine packet that has started to the mesh. The rules and the
+software's part after a loss are in the Abadan-MTE plan (Mesh link-up),
+and what the router must do in the Abadan-MTE interface manual (Mesh
+port).
 
 Scan
 ----
@@ -467,7 +466,8 @@ The register port takes four-phase transfers on ``reg_clk``. The control
 block sets ``csr_write``, ``csr_addr`` and ``csr_wdata``, raises
 ``csr_req`` and holds them until ``csr_ack`` rises. It then lowers
 ``csr_req``, and starts a new transfer only after ``csr_ack`` has fallen.
-``csr_rdata`` and ``csr_error`` are valid while ``csr_ack`` is 1.
+``csr_error`` is valid while ``csr_ack`` is 1, and ``csr_rdata`` while
+``csr_ack`` is 1 after a read.
 
 The request crosses into ``clk`` through a two-flop synchronizer, and the
 acknowledge returns to ``reg_clk`` through another. The command registers
@@ -501,7 +501,7 @@ quad's own analysis therefore reads hold at the engines' inputs better
 than it is, and a Liberty view of the quad, written the same way, leaves
 out the same. The quad must be timed flat: its netlist with the engine's
 netlist for every copy, and the quad's parasitics joined with a renamed
-copy of the engine's for every copy, one file per corner.
+copy of the engine's for every copy, one file for each corner's name.
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +536,12 @@ copy of the engine's for every copy, one file per corner.
      - +23.8
      - +5.6
      - Closing run, engine sign-off ``slack``
+
+The figures at SS and FF in this table, and those under Clocks and Scan,
+rest on typical wire parasitics. The flow and sign-off both extract with
+the kit's one set of extraction rules, so every corner reads the same
+parasitics and differs only in its cell views (see Hand-off views and
+Open items).
 
 Flat timing is run by ``make flat-reports`` (``scripts/flat_reports.tcl``
 in OpenSTA, once in each mode with the SS and FF corners loaded, about
@@ -615,8 +621,10 @@ the source of every file.
        instances of ``mte_engine``
    * - ``mte_quad``
      - SPEF
-     - SS, TT, FF
-     - extraction of the final database, one file per corner
+     - one file under each name of SS, TT, FF
+     - one extraction of the final database with the kit's only set of
+       extraction rules (typical), written under each corner's name, so
+       the three files hold the same values
    * - ``mte_quad``
      - SDC
      - ``func``, ``shift``
@@ -625,8 +633,8 @@ the source of every file.
    * - ``mte_quad``
      - Liberty
      - SS, FF
-     - ``write_timing_model``, one run per corner with that corner's
-       parasitics alone
+     - ``write_timing_model``, one run per corner with that corner alone
+       loaded
    * - ``mte_engine``
      - GDS
      -
@@ -641,8 +649,9 @@ the source of every file.
      - ``write_timing_model``, one run per corner
    * - ``mte_engine``
      - Verilog, SPEF
-     - SPEF at SS, TT, FF
-     - the final netlist and the extraction of the final database
+     - SPEF under each name of SS, TT, FF
+     - the final netlist, and one extraction of the final database
+       written under each corner's name, as the quad's
    * - ``mte_engine``
      - budgets as SDC
      - ``func``, ``shift``
@@ -684,3 +693,8 @@ Open items
      - one typical Liberty view each, derated by 10%, so timing, power
        and drop figures that rest on them are estimates
      - Closing run, both sign-off runs
+   * - wire parasitics
+     - one set of extraction rules in the kit, typical, so the SS and FF
+       figures of flat and sign-off timing rest on typical wire
+       parasitics and are estimates
+     - Closing run, both sign-off runs and ``make check-flat``

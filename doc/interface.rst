@@ -34,7 +34,8 @@ Quad ports
      - in
      - 1
      -
-     - register port clock, 5 ns, asynchronous to ``clk``
+     - register port clock, 5 ns, asynchronous to ``clk``. It may be
+       stopped while ``reg_rst_n`` is low or between transfers.
    * - ``reg_rst_n``
      - in
      - 1
@@ -170,7 +171,8 @@ Quad ports
      - out
      - 32
      - ``reg_clk``
-     - read data, valid while ``csr_ack`` is 1
+     - read data, valid while ``csr_ack`` is 1 after a read; free after
+       a write
    * - ``csr_error``
      - out
      - 1
@@ -185,10 +187,11 @@ and ready. A request is taken at a rising edge of ``clk`` where both
 ``req_valid`` and ``req_ready`` are 1. Every request gets exactly one
 response, and responses come in request order. A tile must hold a
 request's fields stable while ``req_valid`` is 1 and ``req_ready`` is 0.
-The engine holds up to four requests whose responses are not yet taken,
-and drops ``req_ready`` while it holds four. A write returns a response
-with ``rsp_rdata`` 0. An error response has ``rsp_error`` 1 and
-``rsp_rdata`` 0, and the request has no effect.
+The engine holds up to four requests whose responses are not yet taken.
+``req_ready`` is 1 exactly while fewer than four are held, once it has
+risen after reset. A write returns a response with ``rsp_rdata`` 0. An
+error response has ``rsp_error`` 1 and ``rsp_rdata`` 0, and the request
+has no effect.
 
 Store reads and writes from the core port compete for the banks with
 the inbound and outbound streams. The inbound stream wins, then the
@@ -222,7 +225,7 @@ Addresses are 64-bit word addresses.
      - data
    * - 0x0900 to 0x09FF
      - completion queue, entry ``addr - 0x900``, notification in bits
-       31:0
+       31:0, bits 63:32 read 0
      - notification
      - error
    * - 0x0A00 to 0x0A7F
@@ -297,8 +300,8 @@ the table calls refused gets an error response and changes nothing.
      - ``NOTIFY_DELAY``
      - RW
      - 32
-     - 7:0 cycles that an acknowledgement or credit return may wait for a
-       header before it leaves in a NOTIFY packet
+     - 7:0 cycles that an owed acknowledgement or credit return waits
+       for a header before a NOTIFY packet carries it
    * - 0x08
      - ``STATUS``
      - RO
@@ -321,7 +324,7 @@ the table calls refused gets an error response and changes nothing.
      - RW
      - 0
      - 8:0 next notification to read, wrap bit in bit 8. Refused if it
-       would pass ``CQ_TAIL``.
+       would move backwards or pass ``CQ_TAIL``.
    * - 0x13
      - ``CQ_TAIL``
      - RO
@@ -350,8 +353,8 @@ the table calls refused gets an error response and changes nothing.
      - RW
      - 0
      - 10:0 offset in 9:0 and wrap bit in 10. Software writes it to free
-       the flits it has read. Refused if it would pass ``RING_TAIL`` or
-       while the ring is disabled.
+       the flits it has read. Refused if it would move backwards or pass
+       ``RING_TAIL``, or while the ring is disabled.
    * - 0x23 + 4r
      - ``RING_TAIL``
      - RO
@@ -378,16 +381,26 @@ credit return, the lowest-numbered one is used.
 Ring pointers are an offset from 0 to size - 1 and a wrap bit that
 changes each time the offset returns to 0. A ring is empty when head
 equals tail and full when the offsets are equal and the wrap bits
-differ. Enabling a ring sets head and tail to 0 and grants no credit.
-Disabling a ring owes its producer the credits of its unread flits and
-sets head to tail. A delivery committed in the cycle of the disable
-counts as unread. A ``RING_CTRL`` write that changes the producer or the
-session drops the credits that the ring still owes, so that none leave
-under the new session. A ``RING_HEAD`` write whose offset is not below
-the ring size is refused.
+differ. Enabling a ring sets head and tail to 0 and grants no credit. A
+write of enable 1 to an enabled ring with its own producer and session
+changes nothing. Disabling a ring owes its producer the credits of its
+unread flits and sets head to tail. A ``RING_CTRL`` write that changes
+the producer or the session drops the credits that the ring still owes,
+so that none leave under the new session. A ``RING_HEAD`` write whose
+offset is not below the ring size is refused.
 
-A counter that is written in the cycle of an event is cleared and then
-counts the event.
+Mesh port
+---------
+
+The mesh port joins the spine to the router. It carries flits and credit
+pulses as every link does (Abadan-MTE plan, Network), and the two
+link-up levels ``mesh_up`` and ``mesh_peer_up``. No flit
+(``mesh_tx_valid``) and no credit pulse (``mesh_rx_credit``) leaves the
+quad in a cycle in which ``mesh_up`` is 0. The link-up sequence, the
+other conditions at the ports and the handling of a link loss are given
+in the Abadan-MTE plan (Mesh link-up). The router must announce at most
+31 credits per VC and must discard every flit that arrives while its own
+level is low.
 
 Register port
 -------------
@@ -395,20 +408,30 @@ Register port
 A transfer on the register port is four-phase on ``reg_clk``. The
 control block sets ``csr_write``, ``csr_addr`` and ``csr_wdata`` and
 raises ``csr_req``, and holds them until ``csr_ack`` rises. The quad
-raises ``csr_ack`` with ``csr_rdata`` and ``csr_error`` valid once the
-access has been made in the ``clk`` domain. The control block then
-lowers ``csr_req``, and the quad lowers ``csr_ack``. A new transfer
-starts only after ``csr_ack`` has fallen. A write takes effect exactly
-once per transfer, except that a transfer whose access was made just
-before ``rst_n`` fell, and whose acknowledge had not yet risen, is made
-again after the release, on the freshly reset registers.
+raises ``csr_ack`` once the access has been made in the ``clk`` domain,
+with ``csr_error`` valid and, after a read, ``csr_rdata``. The control
+block then lowers ``csr_req``. Once ``csr_ack`` has risen it stays 1
+until ``csr_req`` falls, whatever ``rst_n`` does, and it falls at the
+second ``reg_clk`` edge at which ``csr_req`` is low. A new transfer
+starts only after ``csr_ack`` has fallen. While ``reg_rst_n`` stays
+high, every transfer is acknowledged exactly once, and a write takes
+effect once per transfer except as below.
 
-``MESH_ABORT_COUNT`` counts the mesh packets that the spine closes with an
-abort flit at an engine output and the engine packets to the mesh that it
-drains. Mesh packets still in the input buffer that no output has started
-are discarded without a count. ``QUAD_ID`` applies to flits that arrive at
-the spine after the write. The router announces at most 31 credits per VC
-and discards every flit that arrives while its own level is low.
+``csr_ack`` never rises while the ``clk`` domain is in reset. The
+``reg_clk`` side sees that reset through a synchronizer of its own,
+asserted at once with ``rst_n`` and released two ``reg_clk`` edges after
+the ``clk`` domain leaves reset. A transfer acknowledged before ``rst_n``
+fell is not made again. A transfer not yet acknowledged when ``rst_n``
+falls gets its ``csr_ack`` only after the release, and its access is made
+after the release on the freshly reset registers. If that access had
+already been made just before ``rst_n`` fell, it is made a second time.
+
+Mesh packets still in the spine's mesh input buffer that no output has
+started are discarded at a link loss without a count. An event reaches
+``MESH_DROP_COUNT`` or ``MESH_ABORT_COUNT`` one cycle after its drop or
+cut, and a write that clears the counter in that cycle is made first,
+so the event is counted after it. ``QUAD_ID`` applies to flits that
+arrive at the spine after the write.
 
 Register port map
 ~~~~~~~~~~~~~~~~~
@@ -441,13 +464,17 @@ Register port map
      - ``MESH_DROP_COUNT``
      - RO, write clears
      - 0
-     - 15:0 packets from the mesh dropped because their target is in
-       another quad or the link was down
+     - 15:0 packets dropped at their header: packets from the mesh
+       whose target is in another quad or that arrive while the link is
+       inactive, and engine packets for the mesh whose header reaches the
+       head of the spine's input buffer while the link is inactive
    * - 0x0004
      - ``MESH_ABORT_COUNT``
      - RO, write clears
      - 0
-     - 15:0 packets cut by a link loss in either direction
+     - 15:0 packets cut by a link loss: mesh packets that an output to
+       an engine had started, closed there with an abort flit, and engine
+       packets that had started to the mesh, whose rest is drained
    * - 0x1000 + 0x1000N + k
      - engine N register k (0x00 to 0x0F)
      - as the engine's
@@ -462,34 +489,75 @@ Register port map
 Requests that meet
 ------------------
 
+The table gives the outcome where two requests meet. Where a register
+access meets an event, the outcome depends on the offset between the two
+at the engine's ports. The offset is the number of ``clk`` cycles from
+the edge that takes the register request (at the core port or at the
+``cfg_`` port) to the edge that takes the event's flit at ``spine_rx``,
+which is its header, or the last flit of a delivery or an RDATA. A
+negative offset means that the flit is taken first. The offsets hold for
+a core request taken while no other is held, and for a flit that the
+receive unit takes in the cycle after ``spine_rx`` delivers it. A
+request or a flit that waits meets the other that many cycles later. A
+core request waits one cycle behind a ``cfg_`` request taken at the same
+edge, and a WRITE header for another ring than the WRITE before it
+waits two cycles.
+
 .. list-table::
    :header-rows: 1
 
    * - case
+     - offset
      - outcome
    * - core port, inbound and outbound streams on one bank in one cycle
+     -
      - inbound first, outbound second, core port last; a core request
        that has waited 16 cycles goes ahead of the outbound stream. No
        request is lost.
-   * - core port and register port write one engine register in one
-       cycle
+   * - core port and register port write one engine register
+     - 0, from the core request to the ``cfg_`` request
      - the register port's write is made first and the core port's one
-       cycle later, so the core port's value is kept
-   * - software advances ``RING_HEAD`` in the cycle in which a delivery
-       stores into the same ring
-     - both take effect; the freed flits are counted from the old head
-   * - software writes ``DEST_CREDIT`` in the cycle in which a credit
-       return for the entry arrives
-     - the written value is kept and the return is discarded
+       cycle later, so the core port's value is kept. With the ``cfg_``
+       request one cycle later or more, the register port's value is
+       kept.
+   * - software advances ``RING_HEAD`` as a delivery stores into the same
+       ring
+     - 0
+     - both take effect. The new head is checked against the tail before
+       the delivery, and the freed flits are counted from the old head.
+   * - software writes ``DEST_CREDIT`` as a credit return for the entry
+       arrives
+     - 0, and -1 for the credits of a REJECT whose header also carries a
+       credit return
+     - the written value is kept and the return is discarded, also for a
+       write taken later. A write taken earlier gets the return added.
    * - a credit return or reject for an entry whose session differs
+     -
      - the credits are dropped and counted in ``DROP_COUNT``
-   * - ``RING_CTRL`` disables a ring while a delivery is entering it
-     - the delivery is rejected and its credits returned
+   * - ``RING_CTRL`` disables a ring as a delivery enters it
+     - 0, to the delivery's last flit
+     - at 0 the delivery is stored and its flits count as unread. A
+       disable taken one cycle or more before the last flit rejects the
+       delivery with reason 3 and returns its credits.
    * - ``ENGINE_CTRL`` send enable cleared while a packet streams
-     - the packet completes; no further descriptor is fetched
-   * - core read of a completion queue entry in the cycle in which the
-       completion unit writes one
+     -
+     - the packet completes, and the descriptors already fetched (those
+       before ``DESC_HEAD``) are still handled; no further descriptor is
+       fetched
+   * - core read of a completion queue entry as the completion unit
+       writes one
+     - -3 from the acknowledgement or REJECT header that completes the
+       oldest slot, -4 from the last flit of its final RDATA
      - the write goes first, the read waits one cycle
+   * - a counter written as its event comes
+     - 0 from the header of a dropped packet, of a stale RDATA or
+       REJECT, of a rejected WRITE or READ, or with a stale credit
+       return, and from the abort flit of a cut WRITE. -1 from a header
+       with a stale acknowledgement, for the credits of a REJECT whose
+       header also carries a credit return, and from the last flit of a
+       WRITE cut by a ring disable.
+     - the counter is cleared and then counts the event. A write taken
+       one cycle later or more clears the event with the rest.
 
 Engine ports
 ------------

@@ -48,7 +48,7 @@ the other direction. The link from the spine to an engine also carries
 There are two virtual channels. VC0 carries requests (WRITE, READ). VC1
 carries responses (RDATA, REJECT, NOTIFY), which every engine accepts
 without sending anything, so responses always drain. A receiver holds a
-VC0 packet only while its answer waits for room on VC1. Flits of the two
+VC0 packet only while its answer waits for room. Flits of the two
 channels can interleave on a link. Within a channel a packet is never
 interleaved with another.
 
@@ -90,10 +90,17 @@ The quad drives ``mesh_up`` and the router drives ``mesh_peer_up``.
 bit (``QUAD_CTRL`` bit 0) is 1. The link is active while both levels are
 1. While it is inactive the spine sends no flit to the mesh, ignores
 flits from the mesh (counting each ignored header in
-``MESH_DROP_COUNT``) and returns no credits. When the link becomes
-active, the spine sets its mesh credit counters to zero and announces
-its own depth by one credit pulse per VC in each of the first eight
-cycles. The router does the same with its depth.
+``MESH_DROP_COUNT``) and returns no credits. The spine's mesh output and
+credit registers are loaded with the link's next state, so at the ports
+a flit or a credit pulse leaves the quad only in a cycle in which
+``mesh_up`` is 1 and two cycles after one in which ``mesh_peer_up`` was
+1.
+
+When the link becomes active, the spine sets its mesh credit counters to
+zero and announces its own depth by one credit pulse per VC in each of
+the first eight cycles. The router does the same with its depth. The
+router may send its first pulse in the first cycle in which both levels
+are 1 at the quad's ports.
 
 When the link becomes inactive:
 
@@ -104,8 +111,15 @@ When the link becomes inactive:
   cut (see Receive rules).
 * A packet that an engine has started to the mesh is drained from the
   engine's input and dropped up to its ``last`` flit.
-* Packets from the engines for the mesh wait in the spine's input
-  buffers until the link is active again.
+
+While the link is inactive, a packet from an engine for the mesh is
+drained and dropped up to its ``last`` flit as soon as its header
+reaches the head of the spine's input buffer, and its header counts once
+in ``MESH_DROP_COUNT``. A packet for the mesh therefore never holds back
+the packets behind it for other engines, and no packet waits in the
+spine for the link. The sender's timer retires a WRITE or READ lost this
+way, and lost acknowledgements and credit returns are recovered as after
+a link loss (see Acknowledgements and credit returns).
 
 Each cut packet counts once in ``MESH_ABORT_COUNT``. The spine never
 routes a packet from the mesh back to the mesh. A packet from the mesh
@@ -226,12 +240,14 @@ writes ``DESC_TAIL``. While send enable is 1 the send unit fetches
 descriptors in order, ahead of need, and handles one at a time:
 
 #. An unknown opcode completes with status 1. A WRITE whose length is
-   over 1023, whose source range passes the end of the store, or whose
-   length plus one exceeds the entry's ring size completes with status 3.
-   A READ whose length is 0 or over 1024, or whose target range passes the
-   end of the store, completes with status 3.
+   over 1023, or whose source range passes the end of the store,
+   completes with status 3. A READ whose length is 0 or over 1024, or
+   whose target range passes the end of the store, completes with
+   status 3.
 #. A WRITE searches the destination table for a valid entry with its
-   target node and ring. With none it completes with status 2.
+   target node and ring. With none it completes with status 2. A WRITE
+   whose length plus one exceeds the entry's ring size completes with
+   status 3.
 #. A WRITE waits until the entry holds credits for all its flits, header
    included. Nothing behind it is issued while it waits.
 #. The descriptor waits for a slot. A slot is free when fewer than
@@ -254,8 +270,12 @@ epoch followed by the sequence. The epoch is a 4-bit counter that advances
 at every release of ``rst_n`` and that the reset does not clear. An
 answer matches when its epoch equals the current epoch, its sequence lies
 between the oldest outstanding sequence and the newest, and its slot is
-not done. Any other answer is dropped and counted in ``STALE_COUNT``.
-A tag therefore repeats only after 65,536 allocations within one epoch,
+not done. A slot counts as done from the cycle in which it completes (by
+the final, cut or lost RDATA of a READ, a REJECT, an acknowledgement or
+its timer), so an RDATA or REJECT whose header is checked in that cycle
+does not match. Any other answer is dropped and counted in
+``STALE_COUNT``, and a stale REJECT still applies its credits. A tag
+therefore repeats only after 65,536 allocations within one epoch,
 and the engine allocates at most one slot per cycle. A packet must not
 live longer than 65,536 cycles (73.7 us) in the network, counted until
 its last flit is taken by the receiver, and no answer may survive 16
@@ -270,14 +290,18 @@ a stored WRITE is written. When software frees ring space by writing
 go to the ring's producer. Both ride in the next header of any kind that
 leaves for that node, one acknowledgement and one credit return per
 header, with the whole owed count of one ring. When headers wait on both
-VCs, the offer is made to the header that the VC alternation favours, so a
-header that leaves on the other VC carries neither, and what it would have
-carried waits for the next. An acknowledgement that has
-waited ``NOTIFY_DELAY`` cycles, or credits that a ring has owed for
-``NOTIFY_DELAY`` cycles, leave in a one-flit NOTIFY packet on VC1 to that
-node. The engine holds up to eight owed acknowledgements. While all eight
-are owed, a WRITE whose last flit would owe a ninth waits in the receive
-buffer.
+VCs, the offer is made to a waiting NOTIFY, and otherwise to the header
+that the VC alternation favours. A header that leaves on the other VC
+carries neither, and what it would have carried waits for the next. An
+acknowledgement that has waited ``NOTIFY_DELAY`` cycles, or credits that
+a ring has owed for ``NOTIFY_DELAY`` cycles, leave in a one-flit NOTIFY
+packet on VC1 to that node, unless another header to that node takes
+them first. A NOTIFY leaves only while it has such an acknowledgement or
+such credits to carry, and it carries them. It takes the oldest
+acknowledgement owed to its node, and the credits of a ring whose return
+is due before those of one that has not waited. The engine holds up to
+eight owed acknowledgements. While all eight are owed, a WRITE whose last
+flit would owe a ninth waits in the receive buffer.
 
 A credit return or reject applies its credits to the destination entry
 whose target node is the packet's source node, whose ring is the returned
@@ -291,11 +315,12 @@ drops them. A reconfigured ring must take a session different from its
 last one, and a packet must not outlive 16 reconfigurations of its ring.
 
 A mesh link loss can lose whole packets in the spine's mesh input buffer,
-and with them their credits, acknowledgements and credit returns. After a
-link loss, software disables every ring whose producer lies across the
-mesh, enables it again with a new session and reloads the producer's
-destination entry. Re-enabling with the same session is safe only when no
-packet was lost.
+and an inactive link drops the engines' packets for the mesh (see Mesh
+link-up). The credits, acknowledgements and credit returns of these
+packets are lost with them. After a link loss, software disables every
+ring whose producer lies across the mesh, enables it again with a new
+session and reloads the producer's destination entry. Re-enabling with
+the same session is safe only when no packet was lost.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -312,9 +337,14 @@ packet cut by a link loss (``abort``) leaves the ring as it was and is
 answered by a REJECT with reason 7. A WRITE that fails a check is dropped
 with its payload and answered by a REJECT with the reason.
 
-A READ is queued for the responder when ``source + length`` does not pass
-the end of the store and the responder's queue of four has room.
+A READ is queued for the responder when its length is not 0,
+``source + length`` does not pass the end of the store, and the
+responder's queue of four, the READ in service included, has room.
 Otherwise it is answered at once by a REJECT with reason 2 or 1.
+
+Where several checks fail, a WRITE gets the first of reasons 3, 4, 5 and
+6 in that order, and a READ past the end of the store gets reason 2
+whatever the responder's queue holds.
 
 An RDATA is checked against the slots at its header. A matching packet
 is written from its target address, and the slot completes when the last
@@ -334,7 +364,8 @@ exactly one answer. A WRITE that fails a check is rejected at its header,
 and a cut WRITE is rejected at its abort flit.
 
 A REJECT applies its credits and completes its slot with status 8 plus
-the reason. A REJECT of a READ carries no credits and applies none. A NOTIFY carries only acknowledgement and credit fields.
+the reason. A REJECT of a READ carries no credits and applies none. A
+NOTIFY carries only acknowledgement and credit fields.
 
 Responses
 ~~~~~~~~~
@@ -342,8 +373,9 @@ Responses
 The responder serves its READ queue in order. It splits each READ into
 RDATA packets of at most 16 payload flits, each with its own target
 address, so that no VC1 packet holds a link for more than 17 cycles.
-REJECTs wait in a queue of four. The receive unit stalls VC0 while the
-queue that an answer needs is full.
+REJECTs wait in a queue of four. Every WRITE or READ header, and the
+last flit of a WRITE, waits in the receive buffer while that queue is
+full, because it may need an entry.
 
 Completion
 ~~~~~~~~~~
@@ -352,11 +384,11 @@ A WRITE slot is done when its acknowledgement or reject arrives. A READ
 slot is done when its last flit is stored or its reject arrives. A timer
 runs on the oldest outstanding slot once its packet has left, and marks
 it done with status 4 when it reaches ``TIMEOUT``. The timer restarts
-whenever the oldest slot changes. An answer that arrives in the cycle in
-which the timer expires is taken, and the timeout is not. A WRITE that
-timed out may still have been stored, so status 4 tells software that
-the outcome is unknown. The completion unit
-writes one notification per slot into the 256-entry completion queue,
+whenever the oldest slot changes. An answer whose completion is made in
+the cycle in which the timer expires is taken, and the timeout is not. A
+WRITE that timed out may still have been stored, so status 4 tells
+software that the outcome is unknown. The completion unit writes one
+notification per slot into the 256-entry completion queue,
 oldest slot first, and raises ``core_irq`` while ``CQ_HEAD`` differs from
 ``CQ_TAIL`` and ``IRQ_ENABLE`` is 1.
 
@@ -378,9 +410,10 @@ a 0 through it never resets the flops behind it.
        and the ``clk`` side of the register port. ``coreN_req_ready``,
        ``coreN_rsp_valid`` and all credit outputs are 0 and ``mesh_up``
        is 0. Core requests whose responses were not taken are lost.
-       Packets in the spine and engines are lost. A register port
-       transfer in progress gets no ``csr_ack`` until ``rst_n`` is
-       released, and is then made.
+       Packets in the spine and engines are lost. ``csr_ack`` does not
+       rise, and a register port transfer not yet acknowledged is made
+       and acknowledged after the release (Abadan-MTE interface manual,
+       Register port).
    * - ``rst_n`` released
      - The epoch of each engine advances. ``coreN_req_ready`` rises
        within four cycles. The mesh link restarts from link-up.
@@ -497,8 +530,11 @@ previous ``last``.
 ``mte_regport`` takes four-phase transfers on ``reg_clk``, passes the
 request to ``clk`` through ``mte_sync`` with the address and data held
 stable, and reaches the quad registers and each engine's ``cfg_`` port.
-The read data and error return held in ``clk`` registers, qualified by the
-synchronized acknowledge.
+The read data and error return in ``clk`` registers, held while the
+acknowledge is up and qualified by the synchronized acknowledge. The
+``reg_clk`` side takes the ``clk`` domain's reset through a synchronizer
+of its own, so that it never acknowledges a transfer while that domain
+is in reset.
 
 Memories
 --------

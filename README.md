@@ -117,7 +117,8 @@ Closed:
   differs only on a push while eight acknowledgements are owed, which
   k-induction shows the engine never makes. Sign-off still counts them as
   survivors, since no bench test can see them.
-- Hand-off: `make handoff` writes the GDS, LEF, netlist, SPEF per corner,
+- Hand-off: `make handoff` writes the GDS, LEF, netlist, SPEF (one typical
+  extraction, written under each corner's name),
   SDC per mode and Liberty of both levels, the pin order and the flat
   timing reports with the joined parasitics (the Abadan-MTE integration
   manual, Hand-off views).
