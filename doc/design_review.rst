@@ -211,6 +211,181 @@ closed, not the plan's units or budgets.
        current spread over them, plus the engine's own drop.
      - ``make check-level-drop``
 
+Defects after layout
+--------------------
+
+These defects were found by running the laid-out design against the
+plan and the interface manual. The RTL was mended and both levels were
+laid out again, and the plan's rules changed where the design had
+followed a rule that contradicted another (F1, F4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the mesh link down, a NOTIFY for the mesh stops at the head of
+       an engine's VC1 input in the spine. An RDATA of that engine for
+       another engine waits behind it, and the READ times out. A WRITE to
+       the mesh held the same way leaves after 65,536 allocations and
+       takes the sequence of a later WRITE.
+     - high
+     - While the link is inactive, the spine drains and drops every
+       engine packet for the mesh at the head of its input buffer and
+       counts it in ``MESH_DROP_COUNT``.
+     - ``test=mesh`` (an answer behind a NOTIFY for the mesh, a WRITE
+       for the mesh dropped at once)
+   * - F2
+     - A register port transfer meets ``rst_n``: ``csr_ack`` rises during
+       the reset, falls under a raised ``csr_req``, and the write is made
+       again after the release on the reset engine.
+     - high
+     - The ``reg_clk`` side sees the ``clk`` reset through its own
+       synchronizer, holds ``csr_ack`` until ``csr_req`` falls, and lowers
+       the request as soon as it acknowledges.
+     - ``test=regport`` (``rst_n`` swept from 0 to 49.5 ns after
+       ``csr_req``)
+   * - F3
+     - A READ one cycle behind another READ is rejected as busy with
+       three entries of the queue free.
+     - medium
+     - The responder's full flags count the push of the cycle, and a held
+       last flit reserves one entry.
+     - ``test=reads`` (two READs one cycle apart)
+   * - F4
+     - A NOTIFY leaves empty when the offer goes to a VC0 header that
+       waits without a credit, and one chosen for an acknowledgement that
+       another header takes leaves with a newer one.
+     - medium
+     - A waiting NOTIFY always gets the offer, and its choice is dropped
+       when a header to its node leaves.
+     - ``test=engines``, and a model check on every NOTIFY of every run
+   * - F5
+     - In the first cycle of ``mesh_up`` 0 the spine sends a credit pulse
+       and a flit to the mesh.
+     - medium
+     - The mesh output and credit registers are loaded with the link's
+       next state.
+     - a check on every cycle of every run; ``test=mesh`` (the quad
+       enable bit cleared in mid-stream)
+   * - F6
+     - An RDATA whose header is taken in the cycle after the packet that
+       completed its slot still matches and is neither stored nor counted.
+     - medium
+     - A header check does not match a slot that completes in that cycle.
+     - ``test=answers``
+   * - F7
+     - ``released_late`` cleared before ``released`` opens the epoch's
+       enable at the reset's assertion, so the epoch steps or loads some
+       of its bits.
+     - medium
+     - Only ``released`` is reset, so the enable can only fall at the
+       assertion.
+     - ``make check-epoch`` (a proof with every reset leaf skewed), which
+       disproves the previous ``mte_cfg``
+   * - F8
+     - A one-cycle low of ``mesh_peer_up`` lets a credit pulse loaded
+       before it reach the router in the first cycle of the next
+       announcement, which then counts nine credits.
+     - low
+     - The router holds its level low for at least two cycles.
+     - the router model's count of each announcement, in every run; a
+       one-cycle low level is not run
+
+Review of the changed rules
+---------------------------
+
+The changes of F1, F2 and F4 were reviewed in the same way as the plan,
+against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - WRITEs dropped on an inactive link take their credits with them.
+       The producer's next WRITE to that ring waits for credits for ever,
+       and nothing behind it is issued.
+     - high
+     - The recovery after a loss covers every ring whose producer and
+       consumer lie on opposite sides of the link that was inactive, in
+       whichever quad it is.
+     - ``test=mesh``, ``test=answers`` (rings taken to a new session
+       after dropped packets); the rule is software's
+   * - C2
+     - After a reset, WRITEs for another quad posted before the link is
+       up are dropped, and software has no rule for when remote traffic
+       is safe.
+     - medium
+     - Software posts to other quads only while ``MESH_STATUS`` reads
+       both levels 1, and a change of the mesh counters tells it of a
+       loss.
+     - ``test=mesh`` (a READ dropped before the quad is enabled)
+   * - C3
+     - A header for the mesh that reached the head while the link was
+       active and then waits when the link goes down is covered by
+       neither drop rule as written.
+     - medium
+     - The drop is a condition of every cycle in which the link is
+       inactive.
+     - not run as a case of its own; the drop in ``mte_spine_input`` is
+       a condition of each cycle
+   * - C4
+     - In ``shift`` the mesh outputs carry chain data while ``mesh_up``
+       is 0.
+     - low
+     - The rule holds in ``func``; the router ignores the port while
+       ``scan_en`` is 1.
+     - none; a rule of the system
+   * - C5
+     - A NOTIFY whose acknowledgement leaves first in an RDATA header has
+       nothing to carry and, kept at the head of VC1, stops the engine's
+       responses.
+     - medium
+     - The NOTIFY is chosen again in every cycle and withdrawn.
+     - ``test=engines`` (a header that takes the acknowledgement in the
+       cycle of the choice)
+   * - C6
+     - With ``NOTIFY_DELAY`` over about 135 cycles, a one-way WRITE
+       stream waits on eight owed acknowledgements and loses rate, and a
+       short ``TIMEOUT`` retires WRITEs whose acknowledgement is on its
+       way.
+     - medium
+     - The interface manual gives the bound of ``NOTIFY_DELAY`` for full
+       rate and the least ``TIMEOUT``.
+     - none; a rule of the settings
+   * - C7
+     - ``rst_n`` falls while ``csr_ack`` is up: ``csr_ack`` falls under
+       the request and the transfer is made again.
+     - medium
+     - As F2.
+     - ``test=regport``
+   * - C8
+     - An acknowledge already in the synchronizer reaches ``csr_ack``
+       after ``rst_n`` has fallen.
+     - medium
+     - As F2.
+     - ``test=regport``
+   * - C9
+     - With both resets, or ``reg_rst_n`` alone under a request held high,
+       a transfer is lost or made twice where the plan promises it once.
+     - medium
+     - The plan gives the outcome of each order, and the control block
+       lowers ``csr_req`` while ``reg_rst_n`` is low.
+     - ``test=reset_reg`` (``reg_rst_n`` alone in mid-transfer); the
+       overlap of both resets and a request held high through
+       ``reg_rst_n`` are not run
+
 Model checking
 --------------
 

@@ -301,7 +301,12 @@ the table calls refused gets an error response and changes nothing.
      - RW
      - 32
      - 7:0 cycles that an owed acknowledgement or credit return waits
-       for a header before a NOTIFY packet carries it
+       for a header before a NOTIFY packet carries it. Eight
+       acknowledgements can be owed, so a WRITE stream in one direction
+       keeps one flit per cycle only while ``NOTIFY_DELAY`` is under
+       eight deliveries of its WRITEs (128 cycles for 17-flit WRITEs),
+       and ``TIMEOUT`` must exceed the longest WRITE plus twice
+       ``NOTIFY_DELAY`` plus the round trip
    * - 0x08
      - ``STATUS``
      - RO
@@ -399,8 +404,9 @@ link-up levels ``mesh_up`` and ``mesh_peer_up``. No flit
 quad in a cycle in which ``mesh_up`` is 0. The link-up sequence, the
 other conditions at the ports and the handling of a link loss are given
 in the Abadan-MTE plan (Mesh link-up). The router must announce at most
-31 credits per VC and must discard every flit that arrives while its own
-level is low.
+31 credits per VC, must discard every flit that arrives while its own
+level is low, and must hold its level low for at least two cycles when
+it drops it.
 
 Register port
 -------------

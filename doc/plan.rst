@@ -94,7 +94,11 @@ flits from the mesh (counting each ignored header in
 credit registers are loaded with the link's next state, so at the ports
 a flit or a credit pulse leaves the quad only in a cycle in which
 ``mesh_up`` is 1 and two cycles after one in which ``mesh_peer_up`` was
-1.
+1. A low level of ``mesh_peer_up`` must last at least two cycles,
+because a pulse already loaded in the cycle after the first low one
+would otherwise reach the router as part of the next announcement. In
+``shift`` the mesh outputs carry chain data, and the router ignores
+them while ``scan_en`` is 1.
 
 When the link becomes active, the spine sets its mesh credit counters to
 zero and announces its own depth by one credit pulse per VC in each of
@@ -112,14 +116,21 @@ When the link becomes inactive:
 * A packet that an engine has started to the mesh is drained from the
   engine's input and dropped up to its ``last`` flit.
 
-While the link is inactive, a packet from an engine for the mesh is
-drained and dropped up to its ``last`` flit as soon as its header
-reaches the head of the spine's input buffer, and its header counts once
-in ``MESH_DROP_COUNT``. A packet for the mesh therefore never holds back
-the packets behind it for other engines, and no packet waits in the
-spine for the link. The sender's timer retires a WRITE or READ lost this
-way, and lost acknowledgements and credit returns are recovered as after
-a link loss (see Acknowledgements and credit returns).
+In every cycle in which the link is inactive, a packet from an engine
+for the mesh whose header stands at the head of the spine's input buffer
+is drained and dropped up to its ``last`` flit, whether the header
+arrived there before or after the link went down, and its header counts
+once in ``MESH_DROP_COUNT``. A packet for the mesh therefore never holds
+back the packets behind it for other engines, and no packet waits in the
+spine for the link. A dropped WRITE takes its credits with it, and no
+REJECT returns them. The sender's timer retires a WRITE or READ lost
+this way, and the rings and destination entries on both sides of the
+link are recovered as after a link loss (see Acknowledgements and credit
+returns).
+
+Software posts descriptors for nodes in other quads only while
+``MESH_STATUS`` reads both levels 1. A change of ``MESH_DROP_COUNT`` or
+``MESH_ABORT_COUNT`` tells it that packets were lost.
 
 Each cut packet counts once in ``MESH_ABORT_COUNT``. The spine never
 routes a packet from the mesh back to the mesh. A packet from the mesh
@@ -297,7 +308,9 @@ acknowledgement that has waited ``NOTIFY_DELAY`` cycles, or credits that
 a ring has owed for ``NOTIFY_DELAY`` cycles, leave in a one-flit NOTIFY
 packet on VC1 to that node, unless another header to that node takes
 them first. A NOTIFY leaves only while it has such an acknowledgement or
-such credits to carry, and it carries them. It takes the oldest
+such credits to carry, and it carries them. The choice of a NOTIFY is
+made again in every cycle in which it has not left, so a NOTIFY whose
+contents leave first in another header is withdrawn and never holds VC1. It takes the oldest
 acknowledgement owed to its node, and the credits of a ring whose return
 is due before those of one that has not waited. The engine holds up to
 eight owed acknowledgements. While all eight are owed, a WRITE whose last
@@ -317,9 +330,13 @@ last one, and a packet must not outlive 16 reconfigurations of its ring.
 A mesh link loss can lose whole packets in the spine's mesh input buffer,
 and an inactive link drops the engines' packets for the mesh (see Mesh
 link-up). The credits, acknowledgements and credit returns of these
-packets are lost with them. After a link loss, software disables every
-ring whose producer lies across the mesh, enables it again with a new
-session and reloads the producer's destination entry. Re-enabling with
+packets are lost with them. After a link loss or a time in which the
+link was inactive, every ring whose producer and consumer lie on
+opposite sides of that link is recovered, in whichever quad it is:
+software disables the ring, enables it again with a new session and
+reloads the producer's destination entry with the ring size. A WRITE
+that waits for credits on the old entry then proceeds. Telling the other
+quad's software is the task of the system software. Re-enabling with
 the same session is safe only when no packet was lost.
 
 Receive rules
@@ -421,7 +438,11 @@ a 0 through it never resets the flops behind it.
      - The ``reg_clk`` side of the register port is reset and
        ``csr_ack`` is 0. The ``clk`` domain runs on. A transfer whose
        request had reached the ``clk`` side is made there exactly once,
-       with the held address and data. The address and data registers
+       with the held address and data, and is not acknowledged. The
+       control block lowers ``csr_req`` while ``reg_rst_n`` is low, since
+       a request still high at the release is a new transfer. If
+       ``rst_n`` is also low before the access is made, the transfer is
+       dropped and never made. The address and data registers
        of the crossing have no reset and load only while both the request
        and the returned acknowledge are low, so that a reset never changes
        them under a transfer.
