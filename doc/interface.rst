@@ -306,7 +306,8 @@ the table calls refused gets an error response and changes nothing.
        keeps one flit per cycle only while ``NOTIFY_DELAY`` is under
        eight deliveries of its WRITEs (128 cycles for 17-flit WRITEs),
        and ``TIMEOUT`` must exceed the longest WRITE plus twice
-       ``NOTIFY_DELAY`` plus the round trip
+       ``NOTIFY_DELAY`` plus the round trip. A NOTIFY packet leaves
+       ``spine_tx`` at least three cycles after the engine's previous one
    * - 0x08
      - ``STATUS``
      - RO

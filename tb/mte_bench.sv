@@ -2447,6 +2447,7 @@ package mte_bench_pkg;
         notify_beside_blocked(e);
         if (e == 0)
           notify_race(e);
+        notify_pair(e);
         self_traffic(e);
       end
       finish_traffic(4000);
@@ -2660,6 +2661,49 @@ package mte_bench_pkg;
         wait_owed(e, 400);
       end
       reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    // an acknowledgement to R0 ages as the credits of ring 15 fall due for R1, swept across that cycle, while
+    // ring 5 owes R0 credits that have not waited. The NOTIFY to R0 carries ring 5's credits, and the NOTIFY
+    // to R1 leaves three cycles after it.
+    task notify_pair(int e);
+      mte_item item;
+      mte_notice first;
+      mte_notice second;
+      int met;
+      wait_mesh(500);
+      wait_owed(e, 400);
+      met = 0;
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+      item = router.send_write(R0, e, 5, 1);
+      wait_answer(item, 300);
+      for (int offset = 0; offset < 12; offset++) begin
+        item = router.send_write(R1, e, 15, 1);
+        wait_answer(item, 300);
+        reg_write(e, REG_NOTIFY_DELAY, 250);
+        reg_write(e, reg_ring_head(5), model.eng[e].rings[5].pointer(model.eng[e].rings[5].tail));
+        repeat (40) @(posedge vif.clk);
+        reg_write(e, REG_NOTIFY_DELAY, 120);
+        router.notices[e].delete();
+        item = router.send_write(R0, e, 5, 1);
+        repeat (offset) @(posedge vif.clk);
+        reg_write(e, reg_ring_head(15), model.eng[e].rings[15].pointer(model.eng[e].rings[15].tail));
+        wait_answer(item, 400);
+        wait_owed(e, 400);
+        for (int i = 1; i < router.notices[e].size(); i++) begin
+          first = router.notices[e][i - 1];
+          second = router.notices[e][i];
+          if (first.target == R0 && first.ack && first.credit && first.ring == 5 && second.target == R1 && second.credit && second.ring == 15
+            && second.cycle - first.cycle == 3)
+            met++;
+        end
+        reg_write(e, REG_NOTIFY_DELAY, 12);
+      end
+      if (met == 0)
+        fail($sformatf("engine %0d never sent its NOTIFY to R1 three cycles after a NOTIFY to R0 with ring 5's credits", e));
+      ring_service(e, 5, 1);
+      ring_service(e, 15, 1);
+      wait_owed(e, 400);
     endtask
 
     // an engine that reads its own store and writes into its own ring

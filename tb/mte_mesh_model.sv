@@ -8,6 +8,8 @@ package mte_mesh_pkg;
   localparam int HOLD = 2;
   localparam int BUSY = 3;
   localparam int NO_ROOM = 4;
+  localparam int SETTLED = 150;
+  localparam int LOCAL_QUIET = 2000;
 
   // a packet from the router into the quad
   class mte_item;
@@ -59,6 +61,15 @@ package mte_mesh_pkg;
     bit cut_started = 0;
     logic [127:0] data[$];
     logic [127:0] mask[$];
+  endclass
+
+  // a NOTIFY from an engine as the mesh saw it
+  class mte_notice;
+    longint cycle;
+    int target;
+    bit ack;
+    bit credit;
+    int ring;
   endclass
 
   // an answer that a remote node keeps back until the test releases it
@@ -193,6 +204,11 @@ package mte_mesh_pkg;
     int notify_acks[4];
     int notify_credits[4];
     longint notify_cycle[4];
+    longint notify_prior[4];
+    mte_notice notices[4][$];
+    longint flit_cycle = 0;
+    longint prior_flit_cycle = 0;
+    longint vc1_short_cycle = 0;
     longint request_cycle[4];
     longint ack_cycle[int];
     bit hold_returns[2];
@@ -219,6 +235,7 @@ package mte_mesh_pkg;
         notify_acks[e] = 0;
         notify_credits[e] = 0;
         notify_cycle[e] = 0;
+        notify_prior[e] = 0;
         request_cycle[e] = 0;
       end
       for (int vc = 0; vc < 2; vc++)
@@ -561,6 +578,17 @@ package mte_mesh_pkg;
       bit waited;
       mte_request request;
       waited = 0;
+
+      // owed credits of the node ride with it, due or not
+      if (!h[68] && !request_pending(e, peer.node) && settled(e))
+        for (ring = 0; ring < 16; ring++)
+          if (model.eng[e].owed_remote[ring] > 0 && model.eng[e].rings[ring].producer == peer.node
+            && cycle - model.eng[e].owed_freed[ring] >= SETTLED && active_since < model.eng[e].owed_freed[ring]) begin
+            fail($sformatf("engine %0d NOTIFY to node %0d leaves without the %0d credits of ring %0d owed for %0d cycles: %h",
+            e, peer.node, model.eng[e].owed_remote[ring], ring, cycle - model.eng[e].owed_freed[ring], h));
+            break;
+          end
+
       if (h[89]) begin
         key = request_key(peer.node, field(h, 88, 69));
         if (!requests.exists(key))
@@ -580,6 +608,20 @@ package mte_mesh_pkg;
         fail($sformatf("engine %0d NOTIFY to node %0d carries neither an acknowledgement nor credits", e, peer.node));
       else if (!waited)
         fail($sformatf("engine %0d NOTIFY to node %0d carries nothing that has waited NOTIFY_DELAY %0d: %h", e, peer.node, model.eng[e].notify_delay, h));
+    endfunction
+
+    // a WRITE or READ to the node not seen yet, whose header may have taken the credits and be overtaken on VC1
+    function bit request_pending(int e, int node);
+      foreach (model.expect_tx[e][i])
+        if (model.expect_tx[e][i].target == node)
+          return 1;
+      return 0;
+    endfunction
+
+    // a NOTIFY that leaves the engine crosses the quad within SETTLED cycles unless VC1 credits ran out or
+    // it queued behind a packet for another engine at the spine input, which the ports do not show
+    function bit settled(int e);
+      return active && cycle - active_since > SETTLED && cycle - vc1_short_cycle > SETTLED && cycle - model.eng[e].local_cycle > LOCAL_QUIET;
     endfunction
 
     function void take_credit(mte_remote peer, int e, int ring, int session, int count);
@@ -844,6 +886,7 @@ package mte_mesh_pkg;
       int e;
       mte_remote peer;
       mte_txpkt packet;
+      mte_notice notice;
       h = flits[0];
       kind = header_kind(h);
       packets_from_quad++;
@@ -893,6 +936,21 @@ package mte_mesh_pkg;
         KIND_NOTIFY: begin
           if (h[109:90] != 0 || h[48:0] != 0)
             fail($sformatf("engine %0d NOTIFY with tag or kind fields set: %h", e, h));
+
+          // an engine's NOTIFY packets leave it three cycles apart or more. The mesh sees that spacing
+          // only where neither can have waited in the quad, so the check needs a quiet port with VC1
+          // credits before the first, nothing between the two and no recent quad-local traffic
+          if (cycle - notify_cycle[e] < 3 && prior_flit_cycle == notify_cycle[e] && notify_cycle[e] - notify_prior[e] > 8
+            && notify_cycle[e] - vc1_short_cycle > 8 && notify_cycle[e] - active_since > 8 && cycle - model.eng[e].local_cycle > LOCAL_QUIET)
+            fail($sformatf("engine %0d NOTIFY to node %0d %0d cycles after its NOTIFY before", e, peer.node, cycle - notify_cycle[e]));
+          notice = new();
+          notice.cycle = cycle;
+          notice.target = peer.node;
+          notice.ack = h[89];
+          notice.credit = h[68];
+          notice.ring = field(h, 67, 64);
+          notices[e].push_back(notice);
+          notify_prior[e] = prior_flit_cycle;
           notify_cycle[e] = cycle;
           if (h[89])
             notify_acks[e]++;
@@ -1132,6 +1190,8 @@ package mte_mesh_pkg;
             fail($sformatf("flit on VC %0d to the router without a credit", vc));
           got[vc]++;
           return_due[vc].push_back(cycle + return_latency);
+          prior_flit_cycle = flit_cycle;
+          flit_cycle = cycle;
           take_flit(vc, mesh_tx_flit, mesh_tx_last);
         end
       end
@@ -1173,6 +1233,8 @@ package mte_mesh_pkg;
         end
         if (announce_left > 0)
           announce_left--;
+        if (given[1] - got[1] <= 0)
+          vc1_short_cycle = cycle;
       end
       out_credit = pulse;
 

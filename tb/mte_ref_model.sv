@@ -284,10 +284,13 @@ package mte_ref_pkg;
     int owed_remote[16];
     longint owed_since[16];
     int owed_wait[16];
+    longint owed_freed[16];
+    longint local_cycle;
 
     function new(int index);
       this.index = index;
       epoch_known = 0;
+      local_cycle = -1000000;
       for (int f = 0; f < STORE_FLITS; f++) begin
         store[f] = '0;
         known[f] = '0;
@@ -334,6 +337,7 @@ package mte_ref_pkg;
         owed_remote[r] = 0;
         owed_since[r] = 0;
         owed_wait[r] = 0;
+        owed_freed[r] = 0;
       end
     endfunction
 
@@ -427,6 +431,7 @@ package mte_ref_pkg;
         return;
       p = engine_of(eng[e].rings[r].producer);
       if (p >= 0) begin
+        eng[e].local_cycle = now;
         eng[p].apply_credit(eng[e].node_id, r, eng[e].rings[r].session, count);
         process(p);
       end else begin
@@ -435,6 +440,7 @@ package mte_ref_pkg;
           eng[e].owed_wait[r] = eng[e].notify_delay;
         end
         eng[e].owed_remote[r] += count;
+        eng[e].owed_freed[r] = now;
       end
     endfunction
 
@@ -482,6 +488,7 @@ package mte_ref_pkg;
       logic [127:0] header;
       logic [127:0] hmask;
       int reason;
+      eng[t].local_cycle = now;
       header = header_write(eng[t].node_id, eng[e].node_id, 0, ring, session, len);
       hmask = '1;
       hmask[105:49] = '0;
@@ -506,6 +513,7 @@ package mte_ref_pkg;
     endfunction
 
     function void local_read(int e, int t, int src_addr, int len, int tgt_addr, mte_note note);
+      eng[t].local_cycle = now;
       if (src_addr + len > STORE_FLITS) begin
         eng[t].reject++;
         eng[e].drop_slack++;
