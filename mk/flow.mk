@@ -9,6 +9,9 @@ KLAYOUT ?= klayout
 export FLOW_HOME FLOW_THREADS
 
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_quad.json"))["files"]))')
+# Each level is synthesized from its own design's files, so that a change to the spine leaves the engine as it is.
+mte_engine_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_engine.json"))["files"]))')
+mte_quad_RTL := $(FLOW_RTL)
 FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
 FLOW_SPEF_CORNERS := ss tt ff
 FLOW_IMAGE_ORDER := 6_final.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
@@ -116,7 +119,7 @@ $(FLOW_BUILD)/mte_quad/%_flat.tsv: $(FLOW_BUILD)/mte_quad/%_ss.spef $(FLOW_BUILD
 # stage can be run again alone (redo-LEVEL-STAGE) from the database before it.
 define flow_level
 $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
-  FLOW_PERIOD_PS=889 FLOW_RTL="$(FLOW_RTL)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+  FLOW_PERIOD_PS=889 FLOW_RTL="$$($(1)_RTL)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
   FLOW_UTILIZATION=$$($(1)_UTILIZATION) FLOW_UTILIZATION_CEILING=$$($(1)_CEILING) \
   FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) FLOW_TOP_SUPPLY_LAYER=$$($(1)_TOP_SUPPLY_LAYER) \
   FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
@@ -126,7 +129,7 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_ECO_FLAT_HOLD=$$($(1)_ECO_FLAT_HOLD) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
-$(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$(FLOW_RTL) flow/synth.tcl)
+$(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$$($(1)_RTL) flow/synth.tcl)
 	@mkdir -p $$(@D)
 	$$($(1)_ENV) $(YOSYS) -q -l $$(@D)/1_synth.log -c flow/synth.tcl
 $(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $$(call content,$$($(1)_FLOORPLAN) flow/load.tcl constraints/$(1).sdc) $$($(1)_VIEWS)

@@ -147,7 +147,8 @@ endif
 endif
 $(foreach file,$(HANDOFF_PIN_ORDER),$(eval $(call handoff_copy,pins/$(notdir $(file)),$(file),pin-order)))
 
-# constraints that a later release's ECO adds beside each level's own, handed off as they are
+# constraints that sign-off reads beside each level's own, handed off as they are
+HANDOFF_EXTRA_SDC ?= constraints/signal_bounds.sdc
 $(foreach file,$(HANDOFF_EXTRA_SDC),$(eval $(call handoff_copy,constraints/$(notdir $(file)),$(file),)))
 
 # manifest

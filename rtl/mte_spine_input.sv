@@ -88,12 +88,14 @@ module mte_spine_input (
     );
 
     // requests
-    // a packet for the mesh that comes to the head while the link is inactive is drained and
-    // dropped, so that it holds back neither the packets behind it nor their lifetime
+    // a packet for the mesh at the head while the link is inactive is drained and dropped, so
+    // that it holds back neither the packets behind it nor their lifetime. the link state gates
+    // the mesh request alone, since it comes from the far end of the spine and the engine
+    // requests lie on the allocation path
     logic drop_header;
 
     assign drop_header = head_valid && !in_packet && route[MESH] && !link_active;
-    assign header_request[vc] = (head_valid && !in_packet && !drop_header) ? route : '0;
+    assign header_request[vc] = (head_valid && !in_packet) ? route & {link_active, 4'b1111} : '0;
     assign body_request[vc] = (head_valid && in_packet && !discard) ? held_route : '0;
     assign pop = grant[vc] || (head_valid && discard) || drop_header;
     assign mesh_drop[vc] = drop_header;

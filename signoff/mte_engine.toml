@@ -13,11 +13,11 @@ max_fanout = 64
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mte_engine.sdc"]
+sdc = ["constraints/mte_engine.sdc", "constraints/signal_bounds.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mte_engine.sdc"]
+sdc = ["constraints/mte_engine.sdc", "constraints/signal_bounds.sdc"]
 
 # budgets of the four placements, derived in the floorplan manual
 [[timing.port]]

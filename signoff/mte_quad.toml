@@ -15,11 +15,11 @@ max_slew_ns = 0.25
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mte_quad.sdc"]
+sdc = ["constraints/mte_quad.sdc", "constraints/signal_bounds.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mte_quad.sdc"]
+sdc = ["constraints/mte_quad.sdc", "constraints/signal_bounds.sdc"]
 
 # the chains' own ports, which the specification's port groups leave out
 [[timing.port]]

@@ -1,0 +1,121 @@
+Release 1.2: the mended RTL laid out again
+==========================================
+
+Release 1.2 mends seven functional defects of the RTL (the Abadan-MTE
+design review, Defects after layout) and lays out both levels again from
+synthesis, with the flow of release 1.0. Two settings changed with it:
+the engine's ECO rounds hold signal slews to 250 ps, as the quad's do,
+and the engine's constraints limit fanout to 64, so that the engine
+needs no slew ECO of its own. Both sign-off configurations carry the
+250 ps bound.
+
+The mends
+---------
+
+- Spine (``mte_spine_input``, ``mte_spine``): while the mesh link is
+  inactive, an engine packet for the mesh at the head of its input buffer
+  is drained and dropped and counted in ``MESH_DROP_COUNT``.
+- Spine (``mte_spine``, ``mte_spine_mesh_input``): the mesh output and
+  credit registers are loaded with the link's next state.
+- Register port (``mte_regport``): the ``reg_clk`` side takes the ``clk``
+  reset through a synchronizer of its own, holds ``csr_ack`` until
+  ``csr_req`` falls and lowers the request when it acknowledges.
+- Receive and responder: the full flags count the push of the cycle, and
+  a held last flit takes one entry of each queue.
+- Responder and link: a waiting NOTIFY gets the offer, its choice is
+  dropped when a header to its node leaves, and its credit offer takes a
+  due ring of its node first.
+- Completion: a header checked in the cycle in which its slot completes
+  does not match.
+- Configuration: only ``released`` is reset, so the epoch's enable can
+  only fall at the reset's assertion.
+
+Two engine runs that were stopped
+---------------------------------
+
+The first engine run of the mended RTL reached detailed routing with
+global route at -52.2 ps::
+
+  Startpoint: u_link_tx.vc0_header$_DFF_PN0_
+  Endpoint: u_link_tx.vc1_node[4]$_DFF_PN0_
+  ...
+                                -52.20   slack (VIOLATED)
+
+The path ran from the link's VC0 header flop through the offer, the owed
+acknowledgements and the ring credit lookup into the NOTIFY's choice and
+on to the responder's header node register, because the take of the
+cycle selected the NOTIFY's node. The run was stopped. The choice is now
+made from flops, and the take only cancels it (commit ``ad55ba4``).
+
+The second run reached global route at -18.7 ps, from the same flop
+through the credit offer to the rings' wait counters
+(``u_rings.wait_count[125]``). The preference for due rings had been a
+second priority pick after the node compare. It is now a mask from flops
+on the owed flags, and a ring's take is its one-hot offer bit (commit
+``1e7c334``). The run was stopped.
+
+The engine
+----------
+
+The third run, of the RTL and flow of commit ``3428882``, went from
+synthesis to GDS and views at eight threads in 87 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS at SS (ps)
+     - hold WNS SS / FF (ps)
+   * - repair
+     - 45,120
+     - +0.1 / 0
+     - +25.8 / +10.0
+   * - clock tree
+     - 47,461
+     - -0.2 / -0.6
+     - +18.7 / +9.9
+   * - global route (no overflow)
+     - 47,743
+     - 0.0 / 0
+     - +28.1 / +2.5
+   * - detailed route, extracted (0 DRC)
+     - 47,743
+     - +1.5 / 0
+     - +15.8 / -6.9
+   * - first ECO round, extracted
+     - 47,768
+     - -46.7 / -95.0
+     - +19.4 / +4.1
+   * - final, extracted
+     - 47,770
+     - +0.6 / 0
+     - +19.4 / +4.1
+
+Release 1.0's engine read -4.2 ps at global route and -17.5 ps after
+detailed routing. The first ECO round bounded 23 nets at 250 ps with 22
+buffers and added two hold buffers. Its extracted report then read
+-46.7 ps at ``u_core_if.outstanding[2]``, behind a delay cell
+``hold14744`` (HB4xp67, 170 ps) on ``core_req_valid``::
+
+     1    5.35   37.37   19.53  724.67 v core_req_valid (in)
+     1    6.67  128.90  170.45  895.12 v hold14744/Y (HB4xp67_ASAP7_75t_R)
+  ...
+                                -46.70   slack (VIOLATED)
+
+That cell carried 68 ps more hold than the path needs. A trial on the
+round's database gave setup +9.0 ps with HB2xp67 and +28.3 ps with
+HB1xp67 in its place, hold +49.6 and +40.7 ps. The second round's setup
+repair swapped its threshold voltage and met setup again (+0.6 ps).
+
+@@ENGINE_SIGNOFF@@
+
+The quad
+--------
+
+@@QUAD@@
+
+Not run
+-------
+
+@@NOTRUN@@
