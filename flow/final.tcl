@@ -1,4 +1,5 @@
-set input 10_eco2.odb
+# the last ECO round, the second unless the level names another
+set input [expr {[info exists ::env(FLOW_ECO_FINAL)] ? $::env(FLOW_ECO_FINAL) : "10_eco2"}].odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 

@@ -14,7 +14,7 @@ mte_engine_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open
 mte_quad_RTL := $(FLOW_RTL)
 FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
 FLOW_SPEF_CORNERS := ss tt ff
-FLOW_IMAGE_ORDER := 6_final.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
+FLOW_IMAGE_ORDER := 6_final.odb 10_eco3.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
@@ -54,6 +54,9 @@ mte_engine_ECO_MAX_SLEW := 250
 # The first ECO round moves a register that the tree builder left on an inner tree net to the nearest leaf net
 # within 10 um (flow/eco.tcl, registers on inner tree nets).
 mte_engine_ECO_LEAF_DISTANCE := 10
+# A third round takes the nets that the second round's routing left over the bound: after the second round of
+# the mended RTL's first layout, one upright net of 84 um on a BUFx3 read 264 ps (runs, Release 1.2).
+mte_engine_ECO_FINAL := 10_eco3
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
 mte_quad_PDN := flow/pdn_quad.tcl
@@ -96,6 +99,7 @@ mte_quad_ECO_MAX_SLEW := 250
 mte_quad_ECO_FLAT_HOLD := 5
 # Sign-off's port timing follows a register that its own extraction picks, 4.4 ps off the flow's on the fourth pass.
 mte_quad_ECO_SETUP_MARGIN := 10
+mte_quad_ECO_FINAL := 10_eco2
 
 # flat timing of the engines' inputs
 # Before each of the quad's ECO rounds, the round's database is joined with the routed engine in every copy and
@@ -126,13 +130,13 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
   FLOW_REPAIR_MAX_SLEW=$$($(1)_REPAIR_MAX_SLEW) FLOW_REPAIR_SLEW_ROOM=$$($(1)_REPAIR_SLEW_ROOM) FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
-  FLOW_ECO_FLAT_HOLD=$$($(1)_ECO_FLAT_HOLD) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
+  FLOW_ECO_FLAT_HOLD=$$($(1)_ECO_FLAT_HOLD) FLOW_ECO_FINAL=$$($(1)_ECO_FINAL) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
   FLOW_ENGINE_VIEWS=$(FLOW_ENGINE_VIEWS) TMPDIR=/tmp
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $$(call content,$$($(1)_RTL) flow/synth.tcl)
 	@mkdir -p $$(@D)
 	$$($(1)_ENV) $(YOSYS) -q -l $$(@D)/1_synth.log -c flow/synth.tcl
-$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $$(call content,$$($(1)_FLOORPLAN) flow/load.tcl constraints/$(1).sdc) $$($(1)_VIEWS)
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $$(call content,$$($(1)_FLOORPLAN) flow/load.tcl constraints/$(1).sdc $$($(1)_VIEWS))
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/2_floorplan.log -exit $$($(1)_FLOORPLAN)
 $(FLOW_BUILD)/$(1)/3_tapcell.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $$(call content,flow/tapcell.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/3_tapcell.log -exit flow/tapcell.tcl
@@ -159,7 +163,12 @@ $(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call co
 	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
 $(FLOW_BUILD)/$(1)/10_eco2.odb: $(FLOW_BUILD)/$(1)/10_eco2_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
-$(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/10_eco2.odb $$(call content,flow/final.tcl)
+# a third round where the level asks for one (ECO_FINAL)
+$(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_eco2)
+	$$($(1)_ENV) FLOW_ECO_FROM=10_eco2 FLOW_ECO_TO=10_eco3 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco2) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3.log -exit flow/eco.tcl
+$(FLOW_BUILD)/$(1)/10_eco3.odb: $(FLOW_BUILD)/$(1)/10_eco3_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco3 OPENROAD=$(OPENROAD) flow/eco_route.sh
+$(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/$$($(1)_ECO_FINAL).odb $$(call content,flow/final.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final.log -exit flow/final.tcl
 
 # extracted parasitics
@@ -168,6 +177,8 @@ $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_route_$(corner).spef
 	$$($(1)_ENV) FLOW_EXTRACT=10_route FLOW_REPORT=10_route $(OPENROAD) -no_init -no_splash -log $$(@D)/10_route_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco FLOW_REPORT=10_eco $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco2_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco2.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco2 FLOW_REPORT=10_eco2 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef) &: $(FLOW_BUILD)/$(1)/6_final.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
 
@@ -186,7 +197,7 @@ $(1)-repair: $(FLOW_BUILD)/$(1)/7_repair.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/8_cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/9_grt.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/10_route.odb $(FLOW_BUILD)/$(1)/10_route_ss.spef
-$(1)-eco: $(FLOW_BUILD)/$(1)/10_eco2.odb
+$(1)-eco: $(FLOW_BUILD)/$(1)/$$($(1)_ECO_FINAL).odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final_ss.spef
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 redo-$(1)-synth:
