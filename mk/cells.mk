@@ -1,5 +1,5 @@
 CELLS_BUILD ?= $(CHECK_BUILD)/cells
-CELLS_STAGES := 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 6_final
+cells_stages = 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 $(filter 10_eco3,$($(1)_ECO_FINAL)) 6_final
 cells_input = $(FLOW_BUILD)/$(1)/$(2)$(if $(filter 1_synth,$(2)),.v,.odb)
 cells_lefs = $(if $(filter mte_quad,$(1)),$(FLOW_ENGINE_VIEWS)/mte_engine.lef)
 
@@ -14,12 +14,12 @@ cell-kinds-mte_engine cell-kinds-mte_quad: cell-kinds-%:
 	@rm -rf $(CELLS_BUILD)/$* $(CELLS_BUILD)/$*.tsv $(CELLS_BUILD)/$*.txt
 	@mkdir -p $(CELLS_BUILD)/$*
 	@status=0; \
-	$(foreach stage,$(CELLS_STAGES),scripts/run_check.sh cells-$*-$(stage) 1200 $(CELLS_BUILD)/$*/$(stage).log \
+	$(foreach stage,$(call cells_stages,$*),scripts/run_check.sh cells-$*-$(stage) 1200 $(CELLS_BUILD)/$*/$(stage).log \
 	  env CHECK_NAME=cells-$*-$(stage) CHECK_DATABASE=$(call cells_input,$*,$(stage)) CHECK_TOP=$* \
 	  CHECK_LEFS="$(call cells_lefs,$*)" CHECK_NETLIST=$(FLOW_BUILD)/$*/1_synth.v CHECK_TABLE=$(CELLS_BUILD)/$*/$(stage).tsv \
 	  $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/cell_kinds.tcl || status=1;) \
 	exit $$status
-	@paste $(foreach stage,$(CELLS_STAGES),$(CELLS_BUILD)/$*/$(stage).tsv) | awk -F'\t' -v OFS='\t' ' \
+	@paste $(foreach stage,$(call cells_stages,$*),$(CELLS_BUILD)/$*/$(stage).tsv) | awk -F'\t' -v OFS='\t' ' \
 	  { for (i = 3; i < NF; i += 2) if ($$i != $$1) { print "cell-kinds: line " NR " of the stages differs: " $$1 ", " $$i > "/dev/stderr"; exit 1 } \
 	    row = $$1; for (i = 2; i <= NF; i += 2) row = row OFS $$i; print row }' > $(CELLS_BUILD)/$*.tsv \
 	  || { rm -f $(CELLS_BUILD)/$*.tsv; exit 1; }

@@ -54,9 +54,14 @@ mte_engine_ECO_MAX_SLEW := 250
 # The first ECO round moves a register that the tree builder left on an inner tree net to the nearest leaf net
 # within 10 um (flow/eco.tcl, registers on inner tree nets).
 mte_engine_ECO_LEAF_DISTANCE := 10
-# A third round takes the nets that the second round's routing left over the bound: after the second round of
-# the mended RTL's first layout, one upright net of 84 um on a BUFx3 read 264 ps (runs, Release 1.2).
+# A third round takes the nets that the second round's routing left over the bound of
+# constraints/signal_bounds.sdc: after the second round of release 1.2's layout, one upright net of 84 um on a
+# BUFx3 read 264 ps, which the rounds' repair_design, timed without the new wire (EST-0027), left as it was. The
+# third round is the slew round of release 1.1 (eco/slew_round.tcl), which sizes the driver up or buffers the net
+# on the extracted parasitics, with hold held to 10 ps (runs, Release 1.2).
 mte_engine_ECO_FINAL := 10_eco3
+FLOW_SLEW_ROUND_ENV := ECO_SDC=constraints/signal_bounds.sdc ECO_TARGET_SLEW=250 ECO_SPLIT_FANOUT=24 ECO_GROUP_LOADS=16 \
+  ECO_HOLD_FLOOR=10
 
 mte_quad_FLOORPLAN := flow/floorplan_quad.tcl
 mte_quad_PDN := flow/pdn_quad.tcl
@@ -163,9 +168,9 @@ $(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call co
 	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
 $(FLOW_BUILD)/$(1)/10_eco2.odb: $(FLOW_BUILD)/$(1)/10_eco2_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
-# a third round where the level asks for one (ECO_FINAL)
-$(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_eco2)
-	$$($(1)_ENV) FLOW_ECO_FROM=10_eco2 FLOW_ECO_TO=10_eco3 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco2) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3.log -exit flow/eco.tcl
+# a third round, on slews alone, where the level asks for one (ECO_FINAL)
+$(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call content,eco/slew_round.tcl eco/slew_report.tcl constraints/signal_bounds.sdc)
+	$$($(1)_ENV) $(FLOW_SLEW_ROUND_ENV) ECO_FROM=10_eco2 ECO_TO=10_eco3 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3.log -exit eco/slew_round.tcl
 $(FLOW_BUILD)/$(1)/10_eco3.odb: $(FLOW_BUILD)/$(1)/10_eco3_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco3 OPENROAD=$(OPENROAD) flow/eco_route.sh
 $(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/$$($(1)_ECO_FINAL).odb $$(call content,flow/final.tcl)

@@ -37,6 +37,7 @@ module mte_spine (
 
   logic link_active;
   logic link_next;
+  logic enable_late;
   logic link_active_previous;
   logic link_rise;
   logic link_loss;
@@ -69,14 +70,18 @@ module mte_spine (
   logic [1:0] mesh_input_drop_events;
 
   // mesh link state
+  // the enable bit is taken into the spine a cycle before mesh_up, so that the link's next state, which the
+  // mesh output and credit registers load, comes from flops at the mesh end and not from the register port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      enable_late <= 1'b0;
       mesh_up <= 1'b0;
       peer_up <= 1'b0;
       link_active_previous <= 1'b0;
       mesh_credit <= '0;
     end else begin
-      mesh_up <= quad_enable;
+      enable_late <= quad_enable;
+      mesh_up <= enable_late;
       peer_up <= mesh_peer_up;
       link_active_previous <= link_active;
       mesh_credit <= mesh_tx_credit;
@@ -84,7 +89,7 @@ module mte_spine (
   end
 
   assign link_active = mesh_up && peer_up;
-  assign link_next = quad_enable && peer_up;
+  assign link_next = enable_late && peer_up;
   assign link_rise = link_active && !link_active_previous;
   assign link_loss = !link_active && link_active_previous;
 
