@@ -1,5 +1,5 @@
 CELLS_BUILD ?= $(CHECK_BUILD)/cells
-cells_stages = 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 $(filter 10_eco3,$($(1)_ECO_FINAL)) 6_final
+cells_stages = 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 $(filter 10_eco3 10_eco4,$(patsubst 10_eco4,10_eco3 10_eco4,$($(1)_ECO_FINAL))) 6_final
 cells_input = $(FLOW_BUILD)/$(1)/$(2)$(if $(filter 1_synth,$(2)),.v,.odb)
 cells_lefs = $(if $(filter mte_quad,$(1)),$(FLOW_ENGINE_VIEWS)/mte_engine.lef)
 

@@ -14,7 +14,7 @@ mte_engine_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open
 mte_quad_RTL := $(FLOW_RTL)
 FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
 FLOW_SPEF_CORNERS := ss tt ff
-FLOW_IMAGE_ORDER := 6_final.odb 10_eco3.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
+FLOW_IMAGE_ORDER := 6_final.odb 10_eco4.odb 10_eco3.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
@@ -59,7 +59,8 @@ mte_engine_ECO_LEAF_DISTANCE := 10
 # BUFx3 read 264 ps, which the rounds' repair_design, timed without the new wire (EST-0027), left as it was. The
 # third round is the slew round of release 1.1 (eco/slew_round.tcl), which sizes the driver up or buffers the net
 # on the extracted parasitics, with hold held to 10 ps (runs, Release 1.2).
-mte_engine_ECO_FINAL := 10_eco3
+# A fourth round of the same kind takes the two pins that the third round's rerouting left 0.2 ps over the bound.
+mte_engine_ECO_FINAL := 10_eco4
 FLOW_SLEW_ROUND_ENV := ECO_SDC=constraints/signal_bounds.sdc ECO_TARGET_SLEW=250 ECO_SPLIT_FANOUT=24 ECO_GROUP_LOADS=16 \
   ECO_HOLD_FLOOR=10
 
@@ -173,6 +174,10 @@ $(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call c
 	$$($(1)_ENV) $(FLOW_SLEW_ROUND_ENV) ECO_FROM=10_eco2 ECO_TO=10_eco3 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3.log -exit eco/slew_round.tcl
 $(FLOW_BUILD)/$(1)/10_eco3.odb: $(FLOW_BUILD)/$(1)/10_eco3_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco3 OPENROAD=$(OPENROAD) flow/eco_route.sh
+$(FLOW_BUILD)/$(1)/10_eco4_grt.odb: $(FLOW_BUILD)/$(1)/10_eco3_ss.spef $$(call content,eco/slew_round.tcl eco/slew_report.tcl constraints/signal_bounds.sdc)
+	$$($(1)_ENV) $(FLOW_SLEW_ROUND_ENV) ECO_FROM=10_eco3 ECO_TO=10_eco4 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco4.log -exit eco/slew_round.tcl
+$(FLOW_BUILD)/$(1)/10_eco4.odb: $(FLOW_BUILD)/$(1)/10_eco4_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco4 OPENROAD=$(OPENROAD) flow/eco_route.sh
 $(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/$$($(1)_ECO_FINAL).odb $$(call content,flow/final.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final.log -exit flow/final.tcl
 
@@ -184,6 +189,8 @@ $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco_$(corner).spef) 
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco FLOW_REPORT=10_eco $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco2_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco2.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco2 FLOW_REPORT=10_eco2 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco3_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco3.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco3 FLOW_REPORT=10_eco3 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef) &: $(FLOW_BUILD)/$(1)/6_final.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
 
