@@ -106,7 +106,29 @@ buffers and added two hold buffers. Its extracted report then read
 That cell carried 68 ps more hold than the path needs. A trial on the
 round's database gave setup +9.0 ps with HB2xp67 and +28.3 ps with
 HB1xp67 in its place, hold +49.6 and +40.7 ps. The second round's setup
-repair swapped its threshold voltage and met setup again (+0.6 ps).
+repair swapped a threshold voltage on the path and met setup again
+(+0.6 ps at SS, +4.1 ps of hold at FF).
+
+The engine's first sign-off run then failed two checks. ``sdc`` wants a
+``set_max_transition`` for the 250 ps bound of the configuration, which
+now stands in ``constraints/signal_bounds.sdc`` for both levels. With it,
+``electrical`` read two pins at 264.4 ps on ``net8521``::
+
+  fail slew/func/SS: 2 pins over; worst _45153_/A2 0.2644 ns (at most 0.25), _44962_/A2 0.2644 ns (at most 0.25)
+
+The flow's own extraction gives the same figure (``10_eco3_nets.tsv``)::
+
+  net      driver                         loads  box_um    length_um  slew_ps  setup_ps  hold_ps
+  net8521  place8532/Y BUFx3_ASAP7_75t_L  2      0.4x84.0  175.5      264.4    258.3     153.0
+
+The ECO rounds' ``repair_design`` times a net without its routed wire
+(EST-0027), and a third round with ``flow/eco.tcl`` left the net as it
+was. The engine's third round is therefore the slew round of release 1.1
+(``eco/slew_round.tcl``), which sized ``place8532`` up on the extracted
+parasitics. Its rerouting left two pins at 250.2 ps on ``_13940_``
+(a NOR2x1 over 90 um), and a fourth round of the same kind sized that
+driver up. Setup and hold stayed at +0.6 ps and +4.1 ps in the flow's
+report, and the engine's LEF is unchanged.
 
 @@ENGINE_SIGNOFF@@
 

@@ -1,18 +1,18 @@
 name,figure,value
-mte_engine,bench_cycles,8159
+mte_engine,bench_cycles,8003
 mte_engine,bench_flits_per_kcycle,1000
-mte_engine,cell_area_um2,6842.74
+mte_engine,cell_area_um2,6944.02
 mte_engine,core_area_um2,22096.3
 mte_engine,die_area_um2,22381.6
 mte_engine,excepted_endpoints,0
 mte_engine,exceptions,3
-mte_engine,hold_slack_ns,0.005603
+mte_engine,hold_slack_ns,0.005287
 mte_engine,period_ns,0.889
-mte_engine,power_mw,55.2323
-mte_engine,setup_slack_ns,0.002458
-mte_engine,synth_cells,33543
-mte_engine,timed_endpoints,30669
-mte_engine,wire_length_um,412769
+mte_engine,power_mw,55.427
+mte_engine,setup_slack_ns,0.00059
+mte_engine,synth_cells,34088
+mte_engine,timed_endpoints,30673
+mte_engine,wire_length_um,410938
 mte_engine_eco1,bench_cycles,8159
 mte_engine_eco1,bench_flits_per_kcycle,1000
 mte_engine_eco1,cell_area_um2,6880.75
