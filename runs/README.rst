@@ -290,6 +290,66 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,106
+   * - release 1.2, engine first pass on the mended RTL (stopped)
+     - ``3428882`` before ``ad55ba4``
+     - engine
+     - detailed route
+     - -52.2 at global route
+     -
+     -
+     -
+     -
+     -
+   * - release 1.2, engine second pass (stopped)
+     - ``ad55ba4``
+     - engine
+     - detailed route
+     - -18.7 at global route
+     - -212.4
+     - +27.0 / -15.9
+     - 0
+     -
+     - 6,942
+   * - release 1.2, engine third pass, four ECO rounds, whole sign-off PASS
+     - ``fd014a4``
+     - engine
+     - GDS, sign-off
+     - +0.6
+     - 0
+     - +19.4 / +5.3
+     - 0
+     - 0
+     - 6,944
+   * - release 1.2, quad first pass (stopped)
+     - ``3428882``
+     - quad
+     - clock tree
+     - -83.7
+     - -28,571
+     - +30.7 / +5.0
+     - not routed
+     - not routed
+     -
+   * - release 1.2, quad second pass, link state on the mesh request alone (stopped)
+     - ``a7392d4``
+     - quad
+     - repair
+     - -69.0
+     - -25,768
+     - +26.0 / +10.0
+     - not routed
+     - not routed
+     -
+   * - release 1.2, quad third pass, enable bit a cycle before ``mesh_up``
+     - ``499a0aa``
+     - quad
+     - global route
+     - -65.8
+     - -17,293
+     - +26.3 / +14.7
+     - 0
+     -
+     -
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -304,8 +364,10 @@ Quad fourth pass: bump grid for the lumped engines, ECO buffers without
 HB cells, partition-input hold, Quad fifth pass: engine-input hold from flat
 timing, repeaters at the repair stage, fixed outline, Closing run,
 Cell kinds: what the flow adds to the synthesized netlist, Mutant
-survivors, Engine slew trial: repeaters at the repair stage, and Release 1.1: slew ECO on the
-engine. ``mte_engine_eco1.png`` is the engine of release 1.1 with the ECO's buffers in red.
+survivors, Engine slew trial: repeaters at the repair stage, Release 1.1: slew ECO on the
+engine, and Release 1.2: the mended RTL laid out again. ``mte_engine_eco1.png`` is the engine of release 1.1 with the ECO's buffers in red.
+``mte_engine_release_1_2.png`` is the engine's final database of release 1.2, and
+``mte_quad_release_1_2.png`` the quad of release 1.2 at global route.
 ``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's

@@ -130,14 +130,54 @@ parasitics. Its rerouting left two pins at 250.2 ps on ``_13940_``
 driver up. Setup and hold stayed at +0.6 ps and +4.1 ps in the flow's
 report, and the engine's LEF is unchanged.
 
-@@ENGINE_SIGNOFF@@
+The engine's whole ``signoff run --record`` on the fourth round's build
+then ended::
+
+  SIGNOFF PASS mte_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +0.6 ps at SS, hold +19.4 / +5.3 ps at SS / FF, drop 0.30%,
+55.43 mW, 47,770 cells, mutants 86.7% and 100% and coverage 99.5% and
+98.6%. Its mutant draw left survivors 6 (a constant of
+``ack_almost_full``), 16 (proved unobservable, runs, Mutant survivors)
+and 25 (the notify mask of ``mte_rings``); 6 and 25 have no test yet.
 
 The quad
 --------
 
-@@QUAD@@
+The quad's first pass on the mended RTL read -101.6 ps after placement
+and -83.7 ps after the clock tree. Its worst path ran from ``mesh_up``
+through the link state, which the mend had wired to all four engine
+inputs, into the allocation of every output; ``mesh_up`` itself had been
+placed at the south end beside the register port. The link state now
+gates only the mesh request and the input's own pop (commit
+``a7392d4``), and the pass was stopped at the clock tree. The second pass
+read -69.0 ps after placement, with 318 of the 400 worst endpoints on the
+engine outputs' flit registers (``engine_rx_flit``), and was stopped
+there as well. Taking the enable bit into the spine a cycle before
+``mesh_up`` (commit ``499a0aa``) did not help: the third pass read::
+
+  stage                  setup WNS / TNS at SS (ps)   hold WNS SS / FF (ps)
+  repair                 -97.5 / -50,924              +29.9 / +10.0
+  clock tree             -86.8 / -38,909              +30.2 / +15.0
+  global route           -65.8 / -17,293              +26.3 / +14.7
+
+The worst path now starts at ``quad_id[4]`` in the register port, passes
+the route compare of a spine input and the allocation of an engine output,
+and ends at ``engine_rx_flit[346]``. These paths are those that release
+1.0 closed with the same flow (+10.7 ps in sign-off), and the spine's
+logic on them is unchanged by the mends; the timing-driven placement of
+the spine column came out differently. No pass with a changed floorplan or
+placement of the spine has been run, so the quad of release 1.2 is not
+signed off.
 
 Not run
 -------
 
-@@NOTRUN@@
+- The quad's sign-off, its flat timing with the engines, and the own
+  checks that read the quad's final database (clock, scan through the
+  quad's chains, pin order, level drop, power sources, cell kinds) were
+  not run on release 1.2.
+- ``make check-cases`` and ``make model`` were not run in this build.
+- The quad's mutant draw was last run before the tests for survivors 28
+  and 107; those tests were seen to catch both on sign-off's own mutated
+  netlist, but the whole draw was not run again.
