@@ -141,6 +141,11 @@ with setup +0.6 ps at SS, hold +19.4 / +5.3 ps at SS / FF, drop 0.30%,
 ``ack_almost_full``), 16 (proved unobservable, runs, Mutant survivors)
 and 25 (the notify mask of ``mte_rings``); 6 and 25 have no test yet.
 
+The engine's own checks that need no quad passed on this build::
+
+  CHECK scan-mte_engine PASS 11 chains, 7705 flops, 700 to 701 long, 957 shifts, 1 reset synchronizer stages passed
+  CHECK cells-mte_engine-10_eco4 PASS 51835 instances in 17 kinds, 47770 without taps, end caps, fillers and macros
+
 The quad
 --------
 
