@@ -2448,6 +2448,8 @@ package mte_bench_pkg;
         if (e == 0)
           notify_race(e);
         notify_pair(e);
+        notify_lowest(e);
+        header_stream(e);
         self_traffic(e);
       end
       finish_traffic(4000);
@@ -2704,6 +2706,71 @@ package mte_bench_pkg;
       ring_service(e, 5, 1);
       ring_service(e, 15, 1);
       wait_owed(e, 400);
+    endtask
+
+    // an acknowledgement to R1 leaves in a NOTIFY while ring 0, the lowest ring, owes R1 credits that have
+    // not waited NOTIFY_DELAY, and no ring of R1 is due. The NOTIFY carries ring 0's credits.
+    task notify_lowest(int e);
+      mte_item item;
+      int met;
+      wait_mesh(500);
+      wait_owed(e, 400);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+      item = router.send_write(R1, e, 0, 1);
+      wait_answer(item, 300);
+      reg_write(e, REG_NOTIFY_DELAY, 250);
+      reg_write(e, reg_ring_head(0), model.eng[e].rings[0].pointer(model.eng[e].rings[0].tail));
+      repeat (40) @(posedge vif.clk);
+      reg_write(e, REG_NOTIFY_DELAY, 120);
+      router.notices[e].delete();
+      item = router.send_write(R1, e, 1, 1);
+      wait_answer(item, 400);
+      met = 0;
+      foreach (router.notices[e][i])
+        if (router.notices[e][i].target == R1 && router.notices[e][i].ack && router.notices[e][i].credit && router.notices[e][i].ring == 0)
+          met++;
+      if (met == 0)
+        fail($sformatf("engine %0d acknowledged R1 in a NOTIFY without the credits of ring 0", e));
+      wait_owed(e, 400);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+      ring_service(e, 1, 1);
+    endtask
+
+    // six WRITEs without payload arrive back to back while a long NOTIFY_DELAY keeps their acknowledgements
+    // owed. Only a header that is also the last flit can meet the previous last flit still in the store
+    // write register. The engine must take one each cycle, which the answer time of a READ behind them shows.
+    task header_stream(int e);
+      mte_item burst[$];
+      mte_item read;
+      longint alone;
+      longint behind;
+      wait_mesh(500);
+      wait_owed(e, 400);
+      reg_write(e, REG_NOTIFY_DELAY, 250);
+      read = router.send_read(R1, e, 0, 1, 0, 0);
+      wait_rdata(e, read, 300);
+      alone = router.rdata_start[e] - read.last_cycle;
+      repeat (20) @(posedge vif.clk);
+      for (int i = 0; i < 6; i++)
+        burst.push_back(router.send_write(R1, e, 1, 0));
+      read = router.send_read(R1, e, 0, 1, 0, 0);
+      wait_rdata(e, read, 300);
+      behind = router.rdata_start[e] - read.last_cycle;
+      if (behind > alone + 1)
+        fail($sformatf("engine %0d answered a READ behind six WRITEs %0d cycles after it, %0d when sent alone", e, behind, alone));
+      foreach (burst[i])
+        wait_answer(burst[i], 600);
+      ring_service(e, 1, 1);
+      reg_write(e, REG_NOTIFY_DELAY, 12);
+    endtask
+
+    task wait_rdata(int e, mte_item read, int limit);
+      longint start;
+      start = cycle;
+      while ((read.last_cycle == 0 || router.rdata_start[e] <= read.last_cycle) && cycle - start < limit)
+        @(posedge vif.clk);
+      if (read.last_cycle == 0 || router.rdata_start[e] <= read.last_cycle)
+        fail($sformatf("engine %0d sent no RDATA for tag %h", e, read.tag));
     endtask
 
     // an engine that reads its own store and writes into its own ring

@@ -210,6 +210,7 @@ package mte_mesh_pkg;
     longint prior_flit_cycle = 0;
     longint vc1_short_cycle = 0;
     longint request_cycle[4];
+    longint rdata_start[4];
     longint ack_cycle[int];
     bit hold_returns[2];
 
@@ -237,6 +238,7 @@ package mte_mesh_pkg;
         notify_cycle[e] = 0;
         notify_prior[e] = 0;
         request_cycle[e] = 0;
+        rdata_start[e] = 0;
       end
       for (int vc = 0; vc < 2; vc++)
         hold_returns[vc] = 0;
@@ -931,7 +933,10 @@ package mte_mesh_pkg;
             remote_read(peer, e, h, packet);
           end
         end
-        KIND_RDATA: engine_rdata(peer, e, flits);
+        KIND_RDATA: begin
+          rdata_start[e] = rx_start[vc];
+          engine_rdata(peer, e, flits);
+        end
         KIND_REJECT: engine_reject(peer, e, h);
         KIND_NOTIFY: begin
           if (h[109:90] != 0 || h[48:0] != 0)
