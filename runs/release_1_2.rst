@@ -139,7 +139,10 @@ with setup +0.6 ps at SS, hold +19.4 / +5.3 ps at SS / FF, drop 0.30%,
 55.43 mW, 47,770 cells, mutants 86.7% and 100% and coverage 99.5% and
 98.6%. Its mutant draw left survivors 6 (a constant of
 ``ack_almost_full``), 16 (proved unobservable, runs, Mutant survivors)
-and 25 (the notify mask of ``mte_rings``); 6 and 25 have no test yet.
+and 25 (the notify mask of ``mte_rings``). Bench steps added after
+the run (``header_stream`` and ``notify_lowest`` in ``test=engines``)
+catch both when applied by hand, 25 in the ring-0 form of sign-off's
+netlist as well; the draw was not run again.
 
 The engine's own checks that need no quad passed on this build::
 

@@ -100,8 +100,9 @@ Open:
   the quad's chains, pin order, level drop, power sources) were not run
   on it.
 - The engine's mutant survivors 6 (a constant of `ack_almost_full`) and
-  25 (the notify mask in `mte_rings`) of its sign-off run have no test
-  yet.
+  25 (the notify mask in `mte_rings`, for ring 0 in sign-off's netlist)
+  now have bench steps that catch them applied by hand; the sign-off draw
+  was not run again with them, so the recorded engine run predates them.
 - `level-drop` in `signoff/pending`, a `tool:` row: sign-off's drop
   analysis gives each engine copy's whole current to the V6 stacks at the
   copy's centre line and cannot spread it over the copy's M6 supply pins,
