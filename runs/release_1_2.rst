@@ -168,6 +168,8 @@ there as well. Taking the enable bit into the spine a cycle before
   repair                 -97.5 / -50,924              +29.9 / +10.0
   clock tree             -86.8 / -38,909              +30.2 / +15.0
   global route           -65.8 / -17,293              +26.3 / +14.7
+  detailed route         -74.2 (extracted)            +4.1 at FF
+  first ECO round        -180.7 (extracted)           +13.0 at FF
 
 The worst path now starts at ``quad_id[4]`` in the register port, passes
 the route compare of a spine input and the allocation of an engine output,
@@ -176,7 +178,8 @@ and ends at ``engine_rx_flit[346]``. These paths are those that release
 logic on them is unchanged by the mends; the timing-driven placement of
 the spine column came out differently. No pass with a changed floorplan or
 placement of the spine has been run, so the quad of release 1.2 is not
-signed off.
+signed off. The third pass was left running in its second ECO round when
+the record was written, and its final database was not reached.
 
 Not run
 -------

@@ -48,8 +48,9 @@ Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
   55.43 mW in the workload at TT, 47,770 cells (34,088 synthesized),
   mutants 86.7% and 100%, coverage 99.5% of lines and 98.6% of branches.
 - The quad is not signed off. On the mended RTL its placement, clock
-  tree and global route miss setup by 66 to 98 ps, on the allocation paths from the spine's
-  inputs to the engine outputs' flit registers.
+  tree and global route miss setup by 66 to 98 ps (-74.2 ps after
+  detailed routing), on the allocation paths from the spine's inputs to
+  the engine outputs' flit registers.
 - The bench passes in all twelve runs, each mended defect with a test
   that failed on the previous RTL; `make check-epoch` proves that the
   epoch steps only at the release of the reset.
