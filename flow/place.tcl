@@ -18,8 +18,18 @@ if {[llength $findings]} { error "constraints: [join $findings {, }]" }
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# registers held in place during global placement
+set block [ord::get_db_block]
+set held {}
+if {$::env(FLOW_PLACE_HELD) ne ""} {
+  source $::env(FLOW_PLACE_HELD)
+}
+
 # global placement
 global_placement -density $::env(FLOW_PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # legal placement
 detailed_placement

@@ -41,6 +41,7 @@ mte_engine_SCAN_MAX := 735
 mte_engine_DENSITY := 0.60
 mte_engine_BLACKBOXES :=
 mte_engine_VIEWS :=
+mte_engine_PLACE_HELD :=
 mte_engine_CLOCK_TREE := flow/clock_engine.tcl
 mte_engine_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 mte_engine_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
@@ -76,6 +77,7 @@ mte_quad_SCAN_MAX := 735
 mte_quad_DENSITY := 0.55
 mte_quad_BLACKBOXES := mte_engine
 mte_quad_VIEWS := $(FLOW_ENGINE_VIEWS)/mte_engine.lef $(foreach corner,ss tt ff,$(FLOW_ENGINE_VIEWS)/mte_engine_$(corner).lib)
+mte_quad_PLACE_HELD := flow/allocation_quad.tcl
 mte_quad_CLOCK_TREE := flow/clock_quad.tcl
 mte_quad_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
 mte_quad_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
@@ -132,7 +134,7 @@ $(1)_ENV := FLOW_DESIGN=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_SDC=constraint
   FLOW_PERIOD_PS=889 FLOW_RTL="$$($(1)_RTL)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
   FLOW_UTILIZATION=$$($(1)_UTILIZATION) FLOW_UTILIZATION_CEILING=$$($(1)_CEILING) \
   FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) FLOW_TOP_SUPPLY_LAYER=$$($(1)_TOP_SUPPLY_LAYER) \
-  FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) \
+  FLOW_SCAN_CHAINS="$$($(1)_CHAINS)" FLOW_SCAN_MAX=$$($(1)_SCAN_MAX) FLOW_ASYNC_INPUTS="$$($(1)_ASYNC_INPUTS)" FLOW_PLACE_DENSITY=$$($(1)_DENSITY) FLOW_PLACE_HELD=$$($(1)_PLACE_HELD) \
   FLOW_CLOCK_TREE=$$($(1)_CLOCK_TREE) FLOW_CLOCK_BUFFERS="$$($(1)_CLOCK_BUFFERS)" FLOW_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
   FLOW_LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUSTMENTS)" FLOW_SPEF_CORNERS="$(FLOW_SPEF_CORNERS)" \
   FLOW_REPAIR_MAX_SLEW=$$($(1)_REPAIR_MAX_SLEW) FLOW_REPAIR_SLEW_ROOM=$$($(1)_REPAIR_SLEW_ROOM) FLOW_HOLD_MARGIN=$$($(1)_HOLD_MARGIN) FLOW_ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) FLOW_ECO_MAX_SLEW=$$($(1)_ECO_MAX_SLEW) FLOW_ECO_LEAF_DISTANCE=$$($(1)_ECO_LEAF_DISTANCE) \
@@ -150,7 +152,7 @@ $(FLOW_BUILD)/$(1)/4_pdn.odb: $(FLOW_BUILD)/$(1)/3_tapcell.odb $$(call content,$
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/4_pdn.log -exit $$($(1)_PDN)
 $(FLOW_BUILD)/$(1)/5_scan.odb: $(FLOW_BUILD)/$(1)/4_pdn.odb $$(call content,flow/scan.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/5_scan.log -exit flow/scan.tcl
-$(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/5_scan.odb $$(call content,flow/place.tcl flow/report.tcl)
+$(FLOW_BUILD)/$(1)/6_place.odb: $(FLOW_BUILD)/$(1)/5_scan.odb $$(call content,flow/place.tcl flow/report.tcl $$($(1)_PLACE_HELD))
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/6_place.log -exit flow/place.tcl
 $(FLOW_BUILD)/$(1)/7_repair.odb: $(FLOW_BUILD)/$(1)/6_place.odb $$(call content,flow/repair.tcl flow/report.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/7_repair.log -exit flow/repair.tcl

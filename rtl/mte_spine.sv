@@ -66,7 +66,6 @@ module mte_spine (
   logic [3:0][1:0] engine_drop;
   logic [7:0] drop_flags;
   logic [3:0] engine_drop_total;
-  logic [3:0] engine_drop_events;
   logic [1:0] mesh_input_drop_events;
 
   // mesh link state
@@ -207,8 +206,18 @@ module mte_spine (
     .tx_flit(mesh_tx_flit)
   );
 
-  // packets cut by a link loss
-  assign cut_flags = packet_cut;
+  // packets cut by a link loss, and engine packets for the mesh dropped while the link is inactive
+  // the flags are registered before they are counted, so that the counters at the south end pull
+  // neither the outputs' allocation state nor the inputs' routes towards them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_flags <= '0;
+      drop_flags <= '0;
+    end else begin
+      cut_flags <= packet_cut;
+      drop_flags <= engine_drop;
+    end
+  end
 
   always_comb begin
     cut_total = '0;
@@ -217,9 +226,6 @@ module mte_spine (
     end
   end
 
-  // engine packets for the mesh dropped while the link is inactive
-  assign drop_flags = engine_drop;
-
   always_comb begin
     engine_drop_total = '0;
     for (int index = 0; index < 8; index++) begin
@@ -227,16 +233,7 @@ module mte_spine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mesh_abort_events <= '0;
-      engine_drop_events <= '0;
-    end else begin
-      mesh_abort_events <= cut_total;
-      engine_drop_events <= engine_drop_total;
-    end
-  end
-
-  assign mesh_drop_events = engine_drop_events + 4'(mesh_input_drop_events);
+  assign mesh_abort_events = cut_total;
+  assign mesh_drop_events = engine_drop_total + 4'(mesh_input_drop_events);
 
 endmodule

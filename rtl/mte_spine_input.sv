@@ -45,16 +45,15 @@ module mte_spine_input (
     end
   end
 
+  // route on arrival, kept with the flit in the buffer
+  // the route is taken with the flit, so that quad_id from the register port stays off the
+  // allocation path through the head bypass
   always_ff @(posedge clk) begin
     link_flit <= rx_flit;
-  end
-
-  // route on arrival, kept with the flit in the buffer
-  always_comb begin
-    if (link_flit[QUAD_HI:QUAD_LO] == quad_id) begin
-      link_route = 5'b00001 << link_flit[ENGINE_HI:ENGINE_LO];
+    if (rx_flit[QUAD_HI:QUAD_LO] == quad_id) begin
+      link_route <= 5'b00001 << rx_flit[ENGINE_HI:ENGINE_LO];
     end else begin
-      link_route = 5'b10000;
+      link_route <= 5'b10000;
     end
   end
 

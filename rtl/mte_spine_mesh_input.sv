@@ -48,15 +48,14 @@ module mte_spine_mesh_input (
     end
   end
 
+  // route on arrival, kept with the flit in the buffer (bit 4 marks the own quad)
   always_ff @(posedge clk) begin
     link_flit <= rx_flit;
+    link_route[4] <= rx_flit[QUAD_HI:QUAD_LO] == quad_id;
+    link_route[3:0] <= 4'b0001 << rx_flit[ENGINE_HI:ENGINE_LO];
   end
 
   assign ignored_header = link_valid && !link_active && !arrival_in_packet[link_vc];
-
-  // route on arrival, kept with the flit in the buffer (bit 4 marks the own quad)
-  assign link_route[4] = link_flit[QUAD_HI:QUAD_LO] == quad_id;
-  assign link_route[3:0] = 4'b0001 << link_flit[ENGINE_HI:ENGINE_LO];
 
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
     logic arrival;
