@@ -122,6 +122,18 @@ on the north edge and its register port, clock, reset and scan pins on
 the south edge, all within the spine's width, with ``clk`` at the middle
 of the south row.
 
+Each output's allocation takes requests from all five inputs and
+returns its grants to them in the same cycle, so it belongs between the
+inputs. The mesh input lies at the north end and each engine's input
+beside its own engine's links. Global placement drew the four outputs'
+allocation registers to the south end, where the loops from the mesh
+input crossed the column twice, so they are held during global placement
+at the column's middle and legalized with the rest. Each output's 35
+registers stand in rows of ten on its own engine's side of the channel
+between the north and south copies (from y = 150 um for the north
+engines' outputs and 130 um for the south ones) and in its own engine's
+half of the spine (from x = 170 um in the west and 188 um in the east).
+
 Quad pins
 ~~~~~~~~~
 

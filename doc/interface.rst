@@ -437,8 +437,9 @@ Mesh packets still in the spine's mesh input buffer that no output has
 started are discarded at a link loss without a count. An event reaches
 ``MESH_DROP_COUNT`` or ``MESH_ABORT_COUNT`` one cycle after its drop or
 cut, and a write that clears the counter in that cycle is made first,
-so the event is counted after it. ``QUAD_ID`` applies to flits that
-arrive at the spine after the write.
+so the event is counted after it. ``QUAD_ID`` applies to every flit
+that the spine takes in after the edge at which the write is made. A
+flit taken in at that edge is routed with the previous ID.
 
 Register port map
 ~~~~~~~~~~~~~~~~~

@@ -539,6 +539,8 @@ Quad units
 port 4 is the mesh. Each input has a link register, a buffer per VC of
 the depth above, and route computation: the own quad to the engine
 index, any other quad to the mesh, never from the mesh back to the mesh.
+The route is computed as a flit enters the link register and is kept
+with it in the buffer.
 Each output has a round-robin allocator per VC, held from header to
 ``last``, a credit counter per VC and an output register. Flits of the
 two VCs alternate at an output when both are ready. From an engine's
