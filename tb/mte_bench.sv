@@ -2450,6 +2450,8 @@ package mte_bench_pkg;
         notify_pair(e);
         notify_lowest(e);
         header_stream(e);
+        if (e == 0)
+          credit_rings(e);
         self_traffic(e);
       end
       finish_traffic(4000);
@@ -2734,6 +2736,63 @@ package mte_bench_pkg;
       wait_owed(e, 400);
       reg_write(e, REG_NOTIFY_DELAY, 12);
       ring_service(e, 1, 1);
+    endtask
+
+    // credits of each ring in turn, owed to its producer and not yet due, ride with the next READ header to
+    // the producer, and again with an acknowledgement's NOTIFY to it while no ring of the producer is due
+    task credit_rings(int e);
+      mte_item item;
+      logic [127:0] plan[$];
+      int producer;
+      int met;
+      int taken;
+      wait_mesh(500);
+      for (int r = 0; r < 16; r++) begin
+        producer = model.eng[e].rings[r].producer;
+
+        // a READ header
+        wait_owed(e, 400);
+        reg_write(e, REG_NOTIFY_DELAY, 12);
+        item = router.send_write(producer, e, r, 1);
+        wait_answer(item, 300);
+        reg_write(e, REG_NOTIFY_DELAY, 250);
+        reg_write(e, reg_ring_head(r), model.eng[e].rings[r].pointer(model.eng[e].rings[r].tail));
+        repeat (20) @(posedge vif.clk);
+        router.requests_seen[e].delete();
+        plan.delete();
+        plan.push_back(read_desc(100 + r, producer, 64, 2, 400));
+        post_descs(e, plan);
+        wait_cq(e, model.eng[e].cq.size(), 600);
+        cq_service(e, taken);
+        met = 0;
+        foreach (router.requests_seen[e][i])
+          if (router.requests_seen[e][i].target == producer && router.requests_seen[e][i].credit && router.requests_seen[e][i].ring == r)
+            met++;
+        if (met == 0)
+          fail($sformatf("engine %0d sent its READ to node %0d without the credits that ring %0d owed it", e, producer, r));
+
+        // an acknowledgement's NOTIFY
+        wait_owed(e, 400);
+        reg_write(e, REG_NOTIFY_DELAY, 12);
+        item = router.send_write(producer, e, r, 1);
+        wait_answer(item, 300);
+        reg_write(e, REG_NOTIFY_DELAY, 250);
+        reg_write(e, reg_ring_head(r), model.eng[e].rings[r].pointer(model.eng[e].rings[r].tail));
+        repeat (40) @(posedge vif.clk);
+        reg_write(e, REG_NOTIFY_DELAY, 120);
+        router.notices[e].delete();
+        item = router.send_write(producer, e, r, 1);
+        wait_answer(item, 400);
+        met = 0;
+        foreach (router.notices[e][i])
+          if (router.notices[e][i].target == producer && router.notices[e][i].ack && router.notices[e][i].credit && router.notices[e][i].ring == r)
+            met++;
+        if (met == 0)
+          fail($sformatf("engine %0d acknowledged node %0d in a NOTIFY without the credits of ring %0d", e, producer, r));
+        wait_owed(e, 400);
+        reg_write(e, REG_NOTIFY_DELAY, 12);
+        ring_service(e, r, 1);
+      end
     endtask
 
     // six WRITEs without payload arrive back to back while a long NOTIFY_DELAY keeps their acknowledgements

@@ -206,6 +206,7 @@ package mte_mesh_pkg;
     longint notify_cycle[4];
     longint notify_prior[4];
     mte_notice notices[4][$];
+    mte_notice requests_seen[4][$];
     longint flit_cycle = 0;
     longint prior_flit_cycle = 0;
     longint vc1_short_cycle = 0;
@@ -913,6 +914,13 @@ package mte_mesh_pkg;
       case (kind)
         KIND_WRITE, KIND_READ: begin
           request_cycle[e] = cycle;
+          notice = new();
+          notice.cycle = cycle;
+          notice.target = peer.node;
+          notice.ack = h[89];
+          notice.credit = h[68];
+          notice.ring = field(h, 67, 64);
+          requests_seen[e].push_back(notice);
           if (model.expect_tx[e].size() == 0) begin
             fail($sformatf("engine %0d sent an unexpected request %h", e, h));
             return;
