@@ -108,12 +108,13 @@ mte_quad_ECO_FLAT_HOLD := 5
 # Sign-off's port timing follows a register that its own extraction picks, 4.4 ps off the flow's on the fourth pass.
 mte_quad_ECO_SETUP_MARGIN := 10
 # The second round of release 1.2's fourth pass left -23.7 ps on the outputs' flit select paths, and a third round
-# with the margin of the first two, whose rerouting of its 30 nets lengthened them, -49.8 ps. Two more timing rounds
-# follow, each on its predecessor's extracted parasitics with a margin of 40 ps, so that sizing reaches further up
-# the paths than the rerouting takes back (runs, Release 1.2).
+# with the margin of the first two, whose rerouting of its 30 nets lengthened them, -49.8 ps. The late rounds are
+# timing rounds on their predecessor's extracted parasitics with a margin of 40 ps, so that sizing reaches further
+# up the paths than the rerouting takes back. The third read -5.8 ps and a fourth -23.3 ps, so the third is final
+# (runs, Release 1.2).
 mte_quad_ECO_LATE := timing
 mte_quad_ECO_LATE_MARGIN := 40
-mte_quad_ECO_FINAL := 10_eco4
+mte_quad_ECO_FINAL := 10_eco3
 
 # flat timing of the engines' inputs
 # Before each of the quad's ECO rounds, the round's database is joined with the routed engine in every copy and

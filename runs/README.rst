@@ -350,6 +350,26 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      -
      -
+   * - release 1.2, quad trial: route with the flit, allocation registers held at the middle
+     - ``f092155``
+     - quad
+     - repair
+     - -0.8
+     - -0.8
+     - +27.1 / +10.0
+     - not routed
+     - not routed
+     - 5,507
+   * - release 1.2, quad fourth pass, third ECO round with a 40 ps margin
+     - ``d32647f``, final round of this record
+     - quad
+     - GDS
+     - -5.8
+     - -7.1
+     - +32.9 / +10.9
+     - 0
+     - 0
+     - 6,113
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -367,7 +387,7 @@ Cell kinds: what the flow adds to the synthesized netlist, Mutant
 survivors, Engine slew trial: repeaters at the repair stage, Release 1.1: slew ECO on the
 engine, and Release 1.2: the mended RTL laid out again. ``mte_engine_eco1.png`` is the engine of release 1.1 with the ECO's buffers in red.
 ``mte_engine_release_1_2.png`` is the engine's final database of release 1.2, and
-``mte_quad_release_1_2.png`` the quad of release 1.2 at global route.
+``mte_quad_release_1_2.png`` the final database of the quad's fourth pass of release 1.2.
 ``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's

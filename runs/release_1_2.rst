@@ -173,22 +173,181 @@ there as well. Taking the enable bit into the spine a cycle before
 
 The worst path now starts at ``quad_id[4]`` in the register port, passes
 the route compare of a spine input and the allocation of an engine output,
-and ends at ``engine_rx_flit[346]``. These paths are those that release
-1.0 closed with the same flow (+10.7 ps in sign-off), and the spine's
-logic on them is unchanged by the mends; the timing-driven placement of
-the spine column came out differently. No pass with a changed floorplan or
-placement of the spine has been run, so the quad of release 1.2 is not
-signed off. The third pass was left running in its second ECO round when
-the record was written, and its final database was not reached.
+and ends at ``engine_rx_flit[346]``. The third pass was stopped in its
+second ECO round.
+
+The quad's fourth pass
+----------------------
+
+Release 1.0's spine files, placed with the same flow on the same engine
+views, read -34.1 ps after placement, against -313.4 ps for the mended
+spine. The mends themselves add little logic to the allocation path.
+What differed was where the placer put the four outputs' allocation
+registers. In release 1.0 their centres stood at y = 102 um. With the
+mended spine they stood at y = 61 to 66 um, beside the south engines'
+inputs and the register port. The mesh input (y = 247 um) and the north
+engines' inputs (y = 183 um) then reached them across most of the column
+and back in one cycle::
+
+  Startpoint: quad_id[4]$_DFFE_PN0P_            @(186,48)
+    _22099_/Y (AO221x1_ASAP7_75t_L)             @(186,220)   route compare, mesh input
+    _22157_/Y (OA211x2_ASAP7_75t_L)             @(185,63)    allocation
+    _23076_/Y (AO221x2_ASAP7_75t_R)             @(180,113)
+    _32905_/Y (NAND2x1_ASAP7_75t_L)             @(176,245)   pop, mesh input
+  Endpoint: u_spine.u_mesh_input.g_vc[1].u_buffer.read_select[7]
+                                               -313.4   slack (VIOLATED)
+
+Two trials ruled out the scan chains (placement with every scan input
+disconnected still put the allocation at y = 52 to 62 um) and the
+placer's buffering of the reset net (held with ``set_dont_touch``, it put
+them at y = 40 to 54 um). The fixes that went in (commit ``f092155``):
+
+- The route is computed from the arriving flit and registered with it in
+  each spine input, so ``quad_id`` at the south end no longer feeds the
+  head bypass. A flit taken in at the edge of a ``QUAD_ID`` write is
+  routed with the previous ID (interface manual, Register port).
+- The cut and drop flags are registered before they are counted, so the
+  counters reach the south end from flops (the counts arrive in the same
+  cycle as before).
+- During global placement the quad holds each output's 35 allocation
+  registers at the middle of the spine, on its own engine's side of the
+  channel (``flow/allocation_quad.tcl``), and legalizes them with the rest.
+
+Trials from the same scan database gave these figures at placement and
+after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - allocation registers at y (um)
+     - placement WNS (ps)
+     - repair WNS (ps)
+   * - mended spine (third pass)
+     - 61 to 66
+     - -313.4
+     - -97.5
+   * - route with the flit, flags registered
+     - 68 to 75
+     - -168.5
+     - not run
+   * - and the registers held at 150 and 130
+     - 150 and 130
+     - -140.3
+     - -0.8
+   * - held at 168 and 162
+     - 168 and 162
+     - -130.5
+     - -1.5
+   * - held at 160 and 154
+     - 160 and 154
+     - -175.8
+     - not run
+
+The flow's placement script gained the step that holds the registers.
+For the engine, which holds none, it does nothing: the engine's
+placement, run again from its scan database at eight threads, was
+byte for byte the database of its signed-off build, so the engine's
+later stages were not run again.
+
+The fourth pass ran from synthesis at eight threads::
+
+  stage                  setup WNS / TNS at SS (ps)   hold WNS SS / FF (ps)
+  placement              -140.3 / -42,288             +16.0 / -32.6
+  repair                 -0.8 / -0.8                  +27.1 / +10.0
+  clock tree             -1.6 / -5.0                  +29.8 / +12.5
+  global route           -40.0 / -298 (no overflow)   +30.5 / +15.0
+  detailed route         -36.3 / -347 (extracted)     +23.6 / +8.4
+  first ECO round        -103.5 / -3,007 (extracted)  +31.0 / +11.1
+  second ECO round       -23.7 / -118 (extracted)     +32.5 / +11.1
+
+The first round's 202 hold buffers and its rerouting lengthened the
+select nets from the allocation to the outputs' flit multiplexers: its
+worst path crossed one 39-load net for 207 ps. Its second round sized
+them back to -23.7 ps. The worst path then was::
+
+  Startpoint: u_spine.g_input[0].u_input.g_vc[1].u_buffer.empty$_DFF_PN1_
+    place6889/Y (BUFx10_ASAP7_75t_L)   45 loads
+    _30031_/Y (AO222x2_ASAP7_75t_SL)   174.98 ps
+  Endpoint: engine_rx_flit[326]$_DFF_P_
+    clock network delay 496.21 launch, 438.90 capture, 44.63 pessimism removed
+                                -23.67   slack (VIOLATED)
+
+Three third rounds were tried on the second round's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - third round
+     - repair
+     - nets routed again
+     - setup WNS / TNS at SS, extracted (ps)
+   * - margin 10 ps, as the first two
+     - 4 cells sized, 6 pin swaps
+     - 30
+     - -49.8 / -663
+   * - margin 10 ps, 13 select nets split by location (trial)
+     - 13 buffers
+     - 34
+     - -42.9 / -265
+   * - margin 40 ps (trial, four threads)
+     - 363 cells sized, 288 of them to a faster threshold voltage
+     - 946
+     - -5.8 / -7.1
+
+The split buffers sat 23 to 33 um from their drivers and took 125 ps of
+wire themselves, so they were not kept. The flow then ran a third and a
+fourth timing round with a 40 ps margin (commit ``d32647f``). At eight
+threads the third round gave the trial's figures exactly (-5.8 / -7.1 ps,
+hold +32.9 / +10.9 ps). The fourth sized 58 cells to +40.2 ps on the
+third round's parasitics and read -23.3 / -45.6 ps once its 232 nets were
+routed again, so the third round's database is final.
+
+Its worst path is no longer on the allocation. It runs from the mesh
+port into the route register that commit ``f092155`` put behind the
+mesh input, through two hold cells that the port's hold budget needs::
+
+  Startpoint: mesh_rx_flit[121] (input port clocked by clk)
+  Endpoint: u_spine.u_mesh_input.g_vc[0].u_buffer.write_route[4]$_DFF_P_
+                        507.15  507.15   clock network delay (propagated)
+                        445.00  952.15 v input external delay
+     1    3.33   76.09  138.00 1101.43 v hold15561/Y (HB4xp67_ASAP7_75t_R)
+     1    7.10   28.18   49.17 1150.61 v hold13642/Y (BUFx4_ASAP7_75t_SL)
+     1    0.84   13.60   39.36 1246.85 ^ _32922_/Y (XOR2x2_ASAP7_75t_L)
+     1    1.13   20.94   30.14 1276.98 ^ _32928_/Y (AND3x1_ASAP7_75t_L)
+                        431.78 1320.78   clock network delay (propagated)
+                                 -5.84   slack (VIOLATED)
+
+The input budget counts from the mean arrival of the port registers'
+clock (507 ps), while this register is clocked 75 ps earlier. Taking the
+own-quad compare of the mesh input back behind its link register, with
+``quad_id`` registered beside that input, or moving this register onto
+a later clock leaf, are the next fixes; neither was run.
+
+The engine again
+----------------
+
+The spine's RTL and the bench changed after the engine's recorded run,
+so ``signoff run --record`` ran again on the same engine build. It gave
+``SIGNOFF PASS`` with 28 checks and the recorded figures unchanged. Its
+mutant draw left survivors 16 (proved), 25 and 26, both in the credit
+offer mask of ``mte_rings``, each applied to a single ring of the
+netlist, while the bench had tried ring 0 only. ``test=engines`` now walks
+engine 0 through all sixteen rings (commit ``a952bfd``), and both fail it
+when applied by hand to ring 7. The run after that gave ``SIGNOFF PASS``
+again, mutants 96.7% (29 of 30, survivor 16 alone) and 100%, coverage
+99.5% and 98.6%.
+
+The quad's function checks on the RTL of commit ``f092155`` passed:
+bench, coverage and mutants 100% (30 of 30) and 95% (survivor 90,
+proved by ``make check-mutants``). ``make check-xprop``,
+``check-latency`` (3 cycles on all 32 pairs), ``check-mutants`` and
+``check-epoch`` passed. ``.ci/run`` on a clean clone of ``d32647f``
+passed.
 
 Not run
 -------
 
-- The quad's sign-off, its flat timing with the engines, and the own
-  checks that read the quad's final database (clock, scan through the
-  quad's chains, pin order, level drop, power sources, cell kinds) were
-  not run on release 1.2.
 - ``make check-cases`` and ``make model`` were not run in this build.
-- The quad's mutant draw was last run before the tests for survivors 28
-  and 107; those tests were seen to catch both on sign-off's own mutated
-  netlist, but the whole draw was not run again.
+- The quad's hand-off views of release 1.2 were not written, since the
+  quad is not signed off.

@@ -13,8 +13,9 @@ and scan distribution.
 
 ![assembled quad](runs/mte_quad_release_1_2.png)
 
-The quad of release 1.2 at global route: the four engine copies (N, FN,
-FS and S) beside the spine column and the 6 um core-port strips.
+The final database of the quad's fourth pass of release 1.2: the four
+engine copies (N, FN, FS and S) beside the spine column and the 6 um
+core-port strips.
 
 The specification is in `doc/`: the Abadan-MTE plan, the Abadan-MTE
 interface manual with every port and register, the Abadan-MTE floorplan
@@ -37,8 +38,11 @@ Release 1.2). The flow is that of release 1.0, with the engine's ECO
 rounds holding slews to 250 ps, a third and fourth engine round on
 slews alone, a
 fanout limit of 64 on the engine, and the sign-off bound of 250 ps in
-`constraints/signal_bounds.sdc`. The figures below come from the build
-of commit `fd014a4`.
+`constraints/signal_bounds.sdc`. The quad's placement holds the spine
+outputs' allocation registers at the column's middle, and its ECO takes a
+third timing round with a 40 ps margin. The engine's figures below come
+from the build of commit `fd014a4`, the quad's from the build of commit
+`d32647f` with `ECO_FINAL` at its third round.
 
 Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
 
@@ -46,11 +50,13 @@ Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
   28 checks passed. Setup +0.6 ps at SS, hold +19.4 / +5.3 ps at SS / FF,
   no signal pin over 250 ps and no net over 64 loads, drop 0.30%, power
   55.43 mW in the workload at TT, 47,770 cells (34,088 synthesized),
-  mutants 86.7% and 100%, coverage 99.5% of lines and 98.6% of branches.
-- The quad is not signed off. On the mended RTL its placement, clock
-  tree and global route miss setup by 66 to 98 ps (-74.2 ps after
-  detailed routing), on the allocation paths from the spine's inputs to
-  the engine outputs' flit registers.
+  mutants 96.7% and 100%, coverage 99.5% of lines and 98.6% of branches
+  (sign-off run again on the same build after the bench of `a952bfd`).
+- The quad is not signed off. Its fourth pass misses setup by 5.8 ps
+  (TNS -7.1 ps) in the flow's extracted timing at SS, on the mesh port's
+  path into the spine's new route register, with no overflow, no DRC
+  and hold +32.9 / +10.9 ps at SS / FF. The miss stands in
+  `signoff/pending`.
 - The bench passes in all twelve runs, each mended defect with a test
   that failed on the previous RTL; `make check-epoch` proves that the
   epoch steps only at the release of the reset.
@@ -92,18 +98,13 @@ Closed:
 
 Open:
 
-- The quad of release 1.2 misses setup (Status) and is not signed off.
-  Its flow is that of release 1.0, whose quad closed at +10.7 ps; the
-  mended spine moved the timing-driven placement of the allocation paths
-  and no pass with a changed floorplan or placement has been run.
-  Release 1.2 therefore has no hand-off of the quad, and the own checks
-  that need the quad's final database (flat timing, clock, scan through
-  the quad's chains, pin order, level drop, power sources) were not run
-  on it.
-- The engine's mutant survivors 6 (a constant of `ack_almost_full`) and
-  25 (the notify mask in `mte_rings`, for ring 0 in sign-off's netlist)
-  now have bench steps that catch them applied by hand; the sign-off draw
-  was not run again with them, so the recorded engine run predates them.
+- The quad of release 1.2 misses setup by 5.8 ps (Status) and is not
+  signed off. The placer had drawn the outputs' allocation to the south
+  end (-97.5 ps after repair); with the route taken into the link
+  register and the allocation registers held at the middle the quad
+  repairs to -0.8 ps, and the ECO rounds end at -5.8 ps on the mesh
+  port's path into that route register, which carries two hold cells
+  (runs, Release 1.2). Release 1.2 therefore has no hand-off of the quad.
 - `level-drop` in `signoff/pending`, a `tool:` row: sign-off's drop
   analysis gives each engine copy's whole current to the V6 stacks at the
   copy's centre line and cannot spread it over the copy's M6 supply pins,
@@ -123,8 +124,8 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off; quad misses (-65.8 ps at global route), not signed off. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
-| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
+| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off; quad -5.8 ps (TNS -7.1 ps) in the flow's extracted timing of its fourth pass, not signed off. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
+| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +32.9 / +10.9 ps in the flow's extracted timing. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
 | register clock | 5 ns, asynchronous | quad tree, port skew 1.5 ps in sign-off; flat insertion 70.4 ps, skew 2.9 ps | closing run |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs of the closing run |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, closing run |
@@ -141,16 +142,18 @@ Open:
 | signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
 | static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
 | power | | 1.2: engine 55.43 mW. 1.1: engine 55.24 mW, quad with its four engines 229.4 mW; in the workload at TT | release 1.2 run; release 1.1 run |
-| mutants | 85% | 1.2: engine 86.7% and 100% (survivors 6, 16, 25), quad 96.7% and 90% (survivors 28, 90, 107) in the run before the tests for survivors 28 and 107. 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
+| mutants | 85% | 1.2: engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved) on the RTL of `f092155`. 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
 | coverage | 90% lines and branches | 1.2: engine 99.5% and 98.6%, quad 99.6% and 98.8% (the same run). 1.0: quad 99.6% and 98.9% | release 1.2 run; closing run |
 
 ## Release
 
-Release 1.2 is the RTL of commit `499a0aa`, with the flow of commit
-`fd014a4`. The engine was laid out with it from an empty build folder
-and its `signoff run` gave `SIGNOFF PASS` (28 checks) with the recorded
-figures. The quad was laid out on that engine and misses setup (Status),
-so release 1.2 is not signed off at the quad.
+Release 1.2 is not yet released. The engine was laid out from an empty
+build folder with the RTL of commit `499a0aa` and the flow of commit
+`fd014a4`, and its `signoff run` gave `SIGNOFF PASS` (28 checks) with
+the recorded figures, again on the RTL and bench of `a952bfd`. The quad's
+fourth pass is the spine RTL of `f092155` and the flow of `d32647f` with
+its third ECO round final; it misses setup (Status), so release 1.2 is
+not signed off at the quad.
 
 
 Release 1.0 is commit `5473092`, whose flow and design sources are
