@@ -324,6 +324,46 @@ own-quad compare of the mesh input back behind its link register, with
 ``quad_id`` registered beside that input, or moving this register onto
 a later clock leaf, are the next fixes; neither was run.
 
+Sign-off of the quad's fourth pass
+----------------------------------
+
+``signoff run`` on the fourth pass, with the engine's run of ``a952bfd``,
+ended::
+
+  SIGNOFF FAIL mte_quad (not signed off): 26 passed; failed: crossings, electrical; open: slack
+  fail unlisted/func: 2 crossings with no [[crossing]] entry: u_reset_sync.stages[1] (clk) to u_regport.u_clk_live_sync.stage1 (reg_clk)
+  fail slew/func/SS: 10 pins over; worst _23383_/A1 0.2718 ns (at most 0.25), _26823_/C2 0.2718 ns (at most 0.25)
+  fail setup/func/SS: -0.004516 ns (at least 0), mesh_rx_flit[121] to u_spine.u_mesh_input.g_vc[0].u_buffer.write_route[4]$_DFF_P_/D; 3 of 17333 endpoints miss
+
+The crossing is the register port's own synchronizer of the ``clk``
+reset, which the mend of the register port added. It now has its
+``[[crossing]]`` entry, and ``signoff run --only lock,design,crossings``
+passes (9 of 9). The ten slews come from the ECO rounds, whose
+``repair_design`` times new wires from the global route; the engine
+needed two slew rounds for the same reason, and none has been run on the
+quad. Both misses stand in ``signoff/pending`` with their figures. The
+other checks passed, among them drc (0 violations), lvs, ir (1.20% VDD,
+1.01% VSS), power (230.2 mW in the workload at TT) and hold (+13.6 ps at
+FF). The run's figures were not written into ``runs/signoff.csv``, which
+keeps the quad's figures of release 1.0.
+
+The own checks on the same build (``make -k checks``)::
+
+  CHECK flat-func FAIL func: setup ss -0.9 ps, hold ss 19.4 ps, setup ff 194.7 ps, hold ff 5.3 ps
+  CHECK flat-shift PASS shift: setup ss 710.7 ps, hold ss 31.8 ps, setup ff 796.6 ps, hold ff 8.0 ps
+  CHECK clock PASS clk 39195 sinks, insertion 527.7 ps, skew 64.0 ps; reg_clk 91 sinks, insertion 73.8 ps, skew 2.3 ps
+  CHECK scan-mte_quad PASS 57 chains, 39234 flops, 91 to 701 long, 957 shifts, 8 reset synchronizer stages passed
+  CHECK figures-mte_quad PASS 6_final.odb: SLVT 7.3% of 34190 cells, utilization 90.0%, 2 plain channels up to 4.344 um
+  CHECK pins PASS 3623 pins: 512 of the partition, 2048 in 4 copies with 1068 spine links, 1063 of the quad
+  CHECK level-drop PASS VDD 1.15% + 0.30% = 1.45%, VSS 1.31% + 0.28% = 1.59%
+  CHECK power-sources PASS 399 feed points match build/flow/mte_quad/bumps.tsv
+
+and scan, figures and cell kinds of the engine, xprop, latency, the
+mutant proofs and the epoch proof passed. The ``level-drop`` row was
+tried again with this run: sign-off's ir check still reads 1.20% VDD and
+1.01% VSS at ``u_engine2`` (86.4, 70.884), with each copy's current on its
+centre line.
+
 The engine again
 ----------------
 

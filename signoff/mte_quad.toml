@@ -92,6 +92,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
 
+# The register port's reg_clk side sees the clk domain's reset through a synchronizer of its own, so that it
+# never acknowledges a transfer while that domain is in reset (interface manual, Register port).
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stages[1]"]
+modes = ["func"]
+reason = "the clk domain's synchronized reset, asserted asynchronously at the reg_clk side and released there through u_regport.u_clk_live_sync"
+
 # bump feed points
 # Written from the power stage's bumps.tsv by scripts/power_sources.py --write, three points on the M9 strap under
 # each pad; make check-power-sources fails when the two differ.

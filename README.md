@@ -52,11 +52,15 @@ Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
   55.43 mW in the workload at TT, 47,770 cells (34,088 synthesized),
   mutants 96.7% and 100%, coverage 99.5% of lines and 98.6% of branches
   (sign-off run again on the same build after the bench of `a952bfd`).
-- The quad is not signed off. Its fourth pass misses setup by 5.8 ps
-  (TNS -7.1 ps) in the flow's extracted timing at SS, on the mesh port's
-  path into the spine's new route register, with no overflow, no DRC
-  and hold +32.9 / +10.9 ps at SS / FF. The miss stands in
-  `signoff/pending`.
+- The quad is not signed off. Its fourth pass misses setup by 4.5 ps at
+  SS in sign-off (-5.8 ps in the flow, -0.9 ps flat), on the mesh port's
+  path into the spine's new route register, and ten signal pins exceed
+  the 250 ps slew bound (at most 271.8 ps at SS). `signoff run` passed 26
+  checks, among them drc, lvs, ir (1.20% VDD, 1.01% VSS), power
+  (230.2 mW) and hold (+13.6 ps at FF); its third failure, an unlisted
+  reset crossing, now has its entry. Both misses stand in
+  `signoff/pending`. The own checks passed on this build except
+  flat-func.
 - The bench passes in all twelve runs, each mended defect with a test
   that failed on the previous RTL; `make check-epoch` proves that the
   epoch steps only at the release of the reset.
@@ -104,13 +108,16 @@ Open:
   register and the allocation registers held at the middle the quad
   repairs to -0.8 ps, and the ECO rounds end at -5.8 ps on the mesh
   port's path into that route register, which carries two hold cells
-  (runs, Release 1.2). Release 1.2 therefore has no hand-off of the quad.
+  (runs, Release 1.2). Ten signal pins are over 250 ps after the ECO
+  rounds, which time new wires from the global route; no slew round has
+  run on the quad. Release 1.2 therefore has no hand-off of the quad.
 - `level-drop` in `signoff/pending`, a `tool:` row: sign-off's drop
   analysis gives each engine copy's whole current to the V6 stacks at the
   copy's centre line and cannot spread it over the copy's M6 supply pins,
   so it reads the quad's VSS drop low; `make check-level-drop` stands in
-  (release 1.0: 1.53% VDD and 1.65% VSS with the engine's own drop). Not
-  tried again on release 1.2, whose quad was not signed off.
+  (release 1.0: 1.53% VDD and 1.65% VSS with the engine's own drop;
+  release 1.2's fourth pass: 1.45% and 1.59%, with sign-off reading the
+  same 1.20% and 1.01% as before).
 - The SRAM macros have one typical Liberty view each (derated by 10% in
   both directions), and the SPEF files are one extraction with the kit's
   typical rules, so the timing, power and drop figures that rest on them
@@ -124,8 +131,8 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off; quad -5.8 ps (TNS -7.1 ps) in the flow's extracted timing of its fourth pass, not signed off. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
-| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +32.9 / +10.9 ps in the flow's extracted timing. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
+| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off; quad -4.5 ps in sign-off (-5.8 ps in the flow, flat -0.9 ps) on its fourth pass, not signed off. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
+| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +32.9 / +13.6 ps in sign-off, flat +19.4 / +5.3 ps in func. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
 | register clock | 5 ns, asynchronous | quad tree, port skew 1.5 ps in sign-off; flat insertion 70.4 ps, skew 2.9 ps | closing run |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs of the closing run |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, closing run |
@@ -138,10 +145,10 @@ Open:
 | plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, closing run |
 | SLVT share | at most 28% | engine 4.7%, quad 4.6% | `make check-figures`, closing run |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, closing run |
-| clock insertion | at most 595 ps, skew 100 ps | flat across the quad: insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
-| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
+| clock insertion | at most 595 ps, skew 100 ps | 1.2 fourth pass: flat insertion 527.7 ps, skew 64.0 ps. 1.0: flat insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
+| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes), quad 10 pins up to 271.8 ps (electrical fails). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
 | static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
-| power | | 1.2: engine 55.43 mW. 1.1: engine 55.24 mW, quad with its four engines 229.4 mW; in the workload at TT | release 1.2 run; release 1.1 run |
+| power | | 1.2: engine 55.43 mW, quad with its four engines 230.2 mW. 1.1: engine 55.24 mW, quad with its four engines 229.4 mW; in the workload at TT | release 1.2 run; release 1.1 run |
 | mutants | 85% | 1.2: engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved) on the RTL of `f092155`. 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
 | coverage | 90% lines and branches | 1.2: engine 99.5% and 98.6%, quad 99.6% and 98.8% (the same run). 1.0: quad 99.6% and 98.9% | release 1.2 run; closing run |
 
