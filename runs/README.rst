@@ -361,7 +361,7 @@ come from placement. Records of the deciding runs are beside this file.
      - not routed
      - 5,507
    * - release 1.2, quad fourth pass, third ECO round with a 40 ps margin
-     - ``d32647f``, final round of this record
+     - ``94e4d19``
      - quad
      - GDS
      - -5.8

@@ -301,7 +301,7 @@ fourth timing round with a 40 ps margin (commit ``d32647f``). At eight
 threads the third round gave the trial's figures exactly (-5.8 / -7.1 ps,
 hold +32.9 / +10.9 ps). The fourth sized 58 cells to +40.2 ps on the
 third round's parasitics and read -23.3 / -45.6 ps once its 232 nets were
-routed again, so the third round's database is final.
+routed again, so the third round's database is final (commit ``94e4d19``).
 
 Its worst path is no longer on the allocation. It runs from the mesh
 port into the route register that commit ``f092155`` put behind the
@@ -382,7 +382,7 @@ The quad's function checks on the RTL of commit ``f092155`` passed:
 bench, coverage and mutants 100% (30 of 30) and 95% (survivor 90,
 proved by ``make check-mutants``). ``make check-xprop``,
 ``check-latency`` (3 cycles on all 32 pairs), ``check-mutants`` and
-``check-epoch`` passed. ``.ci/run`` on a clean clone of ``d32647f``
+``check-epoch`` passed. ``.ci/run`` on clean clones of ``d32647f`` and ``9a32f74``
 passed.
 
 Not run

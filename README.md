@@ -42,7 +42,7 @@ fanout limit of 64 on the engine, and the sign-off bound of 250 ps in
 outputs' allocation registers at the column's middle, and its ECO takes a
 third timing round with a 40 ps margin. The engine's figures below come
 from the build of commit `fd014a4`, the quad's from the build of commit
-`d32647f` with `ECO_FINAL` at its third round.
+`94e4d19`.
 
 Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
 
@@ -158,7 +158,7 @@ Release 1.2 is not yet released. The engine was laid out from an empty
 build folder with the RTL of commit `499a0aa` and the flow of commit
 `fd014a4`, and its `signoff run` gave `SIGNOFF PASS` (28 checks) with
 the recorded figures, again on the RTL and bench of `a952bfd`. The quad's
-fourth pass is the spine RTL of `f092155` and the flow of `d32647f` with
+fourth pass is the spine RTL of `f092155` and the flow of `94e4d19`, with
 its third ECO round final; it misses setup (Status), so release 1.2 is
 not signed off at the quad.
 
