@@ -539,8 +539,11 @@ Quad units
 port 4 is the mesh. Each input has a link register, a buffer per VC of
 the depth above, and route computation: the own quad to the engine
 index, any other quad to the mesh, never from the mesh back to the mesh.
-The route is computed as a flit enters the link register and is kept
-with it in the buffer.
+At an engine's input the route is computed as a flit enters the link
+register. The mesh port's inputs go straight into the mesh input's link
+register, so there the own-quad compare follows that register, against
+a copy of the quad ID taken at the same edge. Both ways the route is
+kept with the flit in the buffer.
 Each output has a round-robin allocator per VC, held from header to
 ``last``, a credit counter per VC and an output register. Flits of the
 two VCs alternate at an output when both are ready. From an engine's

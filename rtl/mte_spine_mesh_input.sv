@@ -30,6 +30,7 @@ module mte_spine_mesh_input (
   logic link_vc;
   logic link_last;
   logic [127:0] link_flit;
+  logic [4:0] link_quad_id;
   logic [4:0] link_route;
   logic [1:0] arrival_in_packet;
   logic ignored_header;
@@ -48,12 +49,24 @@ module mte_spine_mesh_input (
     end
   end
 
-  // route on arrival, kept with the flit in the buffer (bit 4 marks the own quad)
   always_ff @(posedge clk) begin
     link_flit <= rx_flit;
-    link_route[4] <= rx_flit[QUAD_HI:QUAD_LO] == quad_id;
-    link_route[3:0] <= 4'b0001 << rx_flit[ENGINE_HI:ENGINE_LO];
   end
+
+  // own quad ID beside the link register
+  // the mesh port's inputs go straight into the link register, so the own-quad compare comes after it,
+  // against a copy of quad_id taken at the same edge as the flit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_quad_id <= '0;
+    end else begin
+      link_quad_id <= quad_id;
+    end
+  end
+
+  // route, kept with the flit in the buffer (bit 4 marks the own quad)
+  assign link_route[4] = link_flit[QUAD_HI:QUAD_LO] == link_quad_id;
+  assign link_route[3:0] = 4'b0001 << link_flit[ENGINE_HI:ENGINE_LO];
 
   assign ignored_header = link_valid && !link_active && !arrival_in_packet[link_vc];
 
