@@ -108,13 +108,15 @@ mte_quad_ECO_FLAT_HOLD := 5
 # Sign-off's port timing follows a register that its own extraction picks, 4.4 ps off the flow's on the fourth pass.
 mte_quad_ECO_SETUP_MARGIN := 10
 # The second round of release 1.2's fourth pass left -23.7 ps on the outputs' flit select paths, and a third round
-# with the margin of the first two, whose rerouting of its 30 nets lengthened them, -49.8 ps. The late rounds are
-# timing rounds on their predecessor's extracted parasitics with a margin of 40 ps, so that sizing reaches further
-# up the paths than the rerouting takes back. The third read -5.8 ps and a fourth -23.3 ps, so the third is final
-# (runs, Release 1.2).
-mte_quad_ECO_LATE := timing
+# with the margin of the first two, whose rerouting of its 30 nets lengthened them, -49.8 ps. The third round is a
+# timing round on the second's extracted parasitics with a margin of 40 ps, so that sizing reaches further up the
+# paths than the rerouting takes back (-5.8 ps). A fourth timing round read -23.3 ps (runs, Release 1.2).
+mte_quad_ECO_THIRD := timing
 mte_quad_ECO_LATE_MARGIN := 40
-mte_quad_ECO_FINAL := 10_eco3
+# The timing rounds time new wires from the global route (EST-0027), and the fourth pass left 10 pins up to
+# 271.8 ps after the third round, so the fourth round is the slew round, which repairs on extracted parasitics.
+mte_quad_ECO_FOURTH := slew
+mte_quad_ECO_FINAL := 10_eco4
 
 # flat timing of the engines' inputs
 # Before each of the quad's ECO rounds, the round's database is joined with the routed engine in every copy and
@@ -178,8 +180,9 @@ $(FLOW_BUILD)/$(1)/10_eco2_grt.odb: $(FLOW_BUILD)/$(1)/10_eco_ss.spef $$(call co
 	$$($(1)_ENV) FLOW_ECO_FROM=10_eco FLOW_ECO_TO=10_eco2 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2.log -exit flow/eco.tcl
 $(FLOW_BUILD)/$(1)/10_eco2.odb: $(FLOW_BUILD)/$(1)/10_eco2_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco2 OPENROAD=$(OPENROAD) flow/eco_route.sh
-# a third round where the level asks for one (ECO_FINAL): on slews alone, or a timing round like the first two
-ifeq ($$($(1)_ECO_LATE),timing)
+# a third and a fourth round where the level asks for them (ECO_FINAL): on slews alone, or timing rounds like the
+# first two (ECO_THIRD, ECO_FOURTH)
+ifeq ($$($(1)_ECO_THIRD),timing)
 $(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_eco2)
 	$$($(1)_ENV) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_LATE_MARGIN) FLOW_ECO_FROM=10_eco2 FLOW_ECO_TO=10_eco3 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco2) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3.log -exit flow/eco.tcl
 else
@@ -188,7 +191,7 @@ $(FLOW_BUILD)/$(1)/10_eco3_grt.odb: $(FLOW_BUILD)/$(1)/10_eco2_ss.spef $$(call c
 endif
 $(FLOW_BUILD)/$(1)/10_eco3.odb: $(FLOW_BUILD)/$(1)/10_eco3_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco3 OPENROAD=$(OPENROAD) flow/eco_route.sh
-ifeq ($$($(1)_ECO_LATE),timing)
+ifeq ($$($(1)_ECO_FOURTH),timing)
 $(FLOW_BUILD)/$(1)/10_eco4_grt.odb: $(FLOW_BUILD)/$(1)/10_eco3_ss.spef $$(call content,flow/eco.tcl) $$(call flat_table,$(1),10_eco3)
 	$$($(1)_ENV) FLOW_ECO_SETUP_MARGIN=$$($(1)_ECO_LATE_MARGIN) FLOW_ECO_FROM=10_eco3 FLOW_ECO_TO=10_eco4 FLOW_ECO_FLAT_INPUTS=$$(call flat_table,$(1),10_eco3) $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco4.log -exit flow/eco.tcl
 else
