@@ -226,6 +226,14 @@ or the H-tree, until the engines' registers and the spine's flops arrive
 within half a buffer's delay of each other. The tree is balanced in this
 way, by the views of the routed engine, and has no useful skew.
 
+A leaf of a spine buffer's clock gate can take registers that the placer
+drew far from the rest, towards the allocation of the other row's
+outputs. After routing, a leaf with a register clock pin over 55 ps at
+TT has its registers more than half the farthest one's distance from the
+leaf buffer moved behind a BUFx12 of their own at their centre, and the
+next ECO round repairs the hold that their later clock takes from their
+inputs.
+
 Power grid
 ----------
 

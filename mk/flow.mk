@@ -14,7 +14,7 @@ mte_engine_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open
 mte_quad_RTL := $(FLOW_RTL)
 FLOW_STAGES := synth floorplan tapcell pdn scan place repair cts grt route eco final
 FLOW_SPEF_CORNERS := ss tt ff
-FLOW_IMAGE_ORDER := 6_final.odb 10_eco4.odb 10_eco3.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
+FLOW_IMAGE_ORDER := 6_final.odb 10_eco6.odb 10_eco5.odb 10_eco4.odb 10_eco3.odb 10_eco2.odb 10_eco.odb 10_route.odb 9_grt.odb 8_cts.odb 7_repair.odb 6_place.odb
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
@@ -116,7 +116,16 @@ mte_quad_ECO_LATE_MARGIN := 40
 # The timing rounds time new wires from the global route (EST-0027), and the fourth pass left 10 pins up to
 # 271.8 ps after the third round, so the fourth round is the slew round, which repairs on extracted parasitics.
 mte_quad_ECO_FOURTH := slew
-mte_quad_ECO_FINAL := 10_eco4
+# The fourth round's layout had 17 register clock pins over sign-off's 60 ps at TT, on six leaf nets of the spine's
+# buffer clock gates that reach registers up to 80 um from their buffer. The fifth round gives each group of such
+# far registers, split where neighbours lie over 20 um apart, a clock buffer of its own (flow/clock_leaves.tcl),
+# aiming at 55 ps so that the new wires have room. One buffer on the far registers of a leaf, placed between two
+# such groups 40 um apart, left three pins at 84.9 ps (runs, Release 1.2).
+mte_quad_ECO_CLOCK_PIN_SLEW := 55
+mte_quad_ECO_CLOCK_LEAF_GAP := 20
+# The fifth round's buffers clock their registers up to 30 ps later, which cost hold at FF on their inputs (-29.3 ps),
+# so a sixth round, the slew round again, repairs hold on the fifth round's extracted parasitics.
+mte_quad_ECO_FINAL := 10_eco6
 
 # flat timing of the engines' inputs
 # Before each of the quad's ECO rounds, the round's database is joined with the routed engine in every copy and
@@ -200,6 +209,16 @@ $(FLOW_BUILD)/$(1)/10_eco4_grt.odb: $(FLOW_BUILD)/$(1)/10_eco3_ss.spef $$(call c
 endif
 $(FLOW_BUILD)/$(1)/10_eco4.odb: $(FLOW_BUILD)/$(1)/10_eco4_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
 	$$($(1)_ENV) FLOW_ECO_TO=10_eco4 OPENROAD=$(OPENROAD) flow/eco_route.sh
+# a fifth round on clock pin slews alone, where the level asks for one (ECO_FINAL)
+$(FLOW_BUILD)/$(1)/10_eco5_grt.odb: $(FLOW_BUILD)/$(1)/10_eco4_ss.spef $$(call content,flow/clock_leaves.tcl)
+	$$($(1)_ENV) FLOW_CORNERS=tt FLOW_CLOCK_PIN_SLEW=$$($(1)_ECO_CLOCK_PIN_SLEW) FLOW_CLOCK_LEAF_GAP=$$($(1)_ECO_CLOCK_LEAF_GAP) FLOW_ECO_FROM=10_eco4 FLOW_ECO_TO=10_eco5 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco5.log -exit flow/clock_leaves.tcl
+$(FLOW_BUILD)/$(1)/10_eco5.odb: $(FLOW_BUILD)/$(1)/10_eco5_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco5 OPENROAD=$(OPENROAD) flow/eco_route.sh
+# a sixth round, the slew round, for the hold that the fifth round's clock buffers take from their registers' inputs
+$(FLOW_BUILD)/$(1)/10_eco6_grt.odb: $(FLOW_BUILD)/$(1)/10_eco5_ss.spef $$(call content,eco/slew_round.tcl eco/slew_report.tcl constraints/signal_bounds.sdc)
+	$$($(1)_ENV) $(FLOW_SLEW_ROUND_ENV) ECO_FROM=10_eco5 ECO_TO=10_eco6 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco6.log -exit eco/slew_round.tcl
+$(FLOW_BUILD)/$(1)/10_eco6.odb: $(FLOW_BUILD)/$(1)/10_eco6_grt.odb $$(call content,flow/eco_route.tcl flow/eco_route.sh)
+	$$($(1)_ENV) FLOW_ECO_TO=10_eco6 OPENROAD=$(OPENROAD) flow/eco_route.sh
 $(addprefix $(FLOW_BUILD)/$(1)/6_final.,odb def v sdc) &: $(FLOW_BUILD)/$(1)/$$($(1)_ECO_FINAL).odb $$(call content,flow/final.tcl)
 	$$($(1)_ENV) $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final.log -exit flow/final.tcl
 
@@ -213,6 +232,10 @@ $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco2_$(corner).spef)
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco2 FLOW_REPORT=10_eco2 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco2_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco3_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco3.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=10_eco3 FLOW_REPORT=10_eco3 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco3_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco4_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco4.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco4 FLOW_REPORT=10_eco4 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco4_extract.log -exit flow/extract.tcl
+$(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/10_eco5_$(corner).spef) &: $(FLOW_BUILD)/$(1)/10_eco5.odb $$(call content,flow/extract.tcl)
+	$$($(1)_ENV) FLOW_EXTRACT=10_eco5 FLOW_REPORT=10_eco5 $(OPENROAD) -no_init -no_splash -log $$(@D)/10_eco5_extract.log -exit flow/extract.tcl
 $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/$(1)/6_final_$(corner).spef) &: $(FLOW_BUILD)/$(1)/6_final.odb $$(call content,flow/extract.tcl)
 	$$($(1)_ENV) FLOW_EXTRACT=6_final FLOW_REPORT=11_final $(OPENROAD) -no_init -no_splash -log $$(@D)/11_final_extract.log -exit flow/extract.tcl
 
