@@ -370,6 +370,26 @@ come from placement. Records of the deciding runs are beside this file.
      - 0
      - 0
      - 6,113
+   * - release 1.2, quad fifth pass, own-quad compare behind the mesh link register, slew round fourth
+     - ``890d403``
+     - quad
+     - GDS, sign-off failed on 17 clock pin slews at TT
+     - +3.4
+     - 0
+     - +30.2 / +3.6
+     - 0
+     - 0
+     - 6,151
+   * - release 1.2, quad fifth pass, far clock leaf registers behind buffers, hold round sixth
+     - ``7f5fc76``
+     - quad
+     - GDS, whole sign-off PASS
+     - +3.4
+     - 0
+     - +30.2 / +10.5
+     - 0
+     - 0
+     - 6,155
 
 The records are Trial synthesis of the engine, Engine placement at
 889 ps, Quad placement at 889 ps, Engine routed and signed off at 889 ps,
@@ -387,7 +407,8 @@ Cell kinds: what the flow adds to the synthesized netlist, Mutant
 survivors, Engine slew trial: repeaters at the repair stage, Release 1.1: slew ECO on the
 engine, and Release 1.2: the mended RTL laid out again. ``mte_engine_eco1.png`` is the engine of release 1.1 with the ECO's buffers in red.
 ``mte_engine_release_1_2.png`` is the engine's final database of release 1.2, and
-``mte_quad_release_1_2.png`` the final database of the quad's fourth pass of release 1.2.
+``mte_quad_release_1_2.png`` the final database of the quad's fifth pass of release 1.2,
+``mte_quad_release_1_2_fourth_pass.png`` that of its fourth pass.
 ``mte_quad_assembled.png`` is the
 quad's final database of its fifth pass, the closing run's, with each engine
 copy's macros drawn in its orientation. ``mte_quad_fourth_pass.png`` is the quad's

@@ -322,7 +322,8 @@ The input budget counts from the mean arrival of the port registers'
 clock (507 ps), while this register is clocked 75 ps earlier. Taking the
 own-quad compare of the mesh input back behind its link register, with
 ``quad_id`` registered beside that input, or moving this register onto
-a later clock leaf, are the next fixes; neither was run.
+a later clock leaf, were the fixes at hand. The fifth pass took the
+first, since a later leaf would give the allocation path that skew.
 
 Sign-off of the quad's fourth pass
 ----------------------------------
@@ -341,7 +342,8 @@ reset, which the mend of the register port added. It now has its
 passes (9 of 9). The ten slews come from the ECO rounds, whose
 ``repair_design`` times new wires from the global route; the engine
 needed two slew rounds for the same reason, and none has been run on the
-quad. Both misses stand in ``signoff/pending`` with their figures. The
+quad. Both misses stood in ``signoff/pending`` with their figures until
+the fifth pass. The
 other checks passed, among them drc (0 violations), lvs, ir (1.20% VDD,
 1.01% VSS), power (230.2 mW in the workload at TT) and hold (+13.6 ps at
 FF). The run's figures were not written into ``runs/signoff.csv``, which
@@ -363,6 +365,106 @@ mutant proofs and the epoch proof passed. The ``level-drop`` row was
 tried again with this run: sign-off's ir check still reads 1.20% VDD and
 1.01% VSS at ``u_engine2`` (86.4, 70.884), with each copy's current on its
 centre line.
+
+The quad's fifth pass
+---------------------
+
+Commit ``1fd3a8c`` takes the mesh input's own-quad compare behind its
+link register, so the mesh port's inputs go straight into registers.
+The compare reads a copy of ``quad_id`` taken at the edge that takes the
+flit, so every flit is routed with the same ID as before. The quad's
+function checks on that RTL passed (bench, coverage, mutants 100% and
+95% with survivor 90 as before). Commit ``890d403`` makes the fourth ECO
+round the slew round of release 1.1 (``eco/slew_round.tcl``), after a
+trial on the fourth pass's third round had taken its worst slew from
+280.7 to 246.7 ps with setup at +1.2 ps and no DRC.
+
+The fifth pass ran from synthesis at eight threads::
+
+  stage                  setup WNS / TNS at SS (ps)   hold WNS SS / FF (ps)
+  placement              -174.3 / -64,942             +15.0 / -32.6
+  repair                 -0.4 / -0.9                  +25.4 / +10.0
+  clock tree             -0.8 / -1.5                  +31.9 / +0.6
+  global route           -2.1 / -2.6 (no overflow)    +35.1 / +9.6
+  detailed route         -28.1 / -255 (extracted)     +20.8 / -1.6
+  first ECO round        -76.3 / -2,419 (extracted)   +19.9 / +7.6
+  second ECO round       -28.2 / -198 (extracted)     +38.7 / +15.0
+  third ECO round        -8.8 / -37.0 (extracted)     +38.7 / +15.0
+  fourth round (slews)   +3.4 / 0 (extracted)         +30.2 / +3.6
+
+Global route read 38 ps better than in the fourth pass, where the mesh
+port's compare led. The rounds again ended on the outputs' flit select
+nets (``u_buffer.read_select`` to ``engine_rx_flit``, with a 55-load
+select net), and the slew round split four nets of up to 85 pins over
+250 ps by place (16 buffers) and routed 20 nets again. Its database had
+no signal pin over 250 ps (worst 249.6 ps) and no routing violation.
+
+``signoff run`` on it, with the engine's run of ``a952bfd``, ended::
+
+  SIGNOFF FAIL mte_quad (not signed off): 27 passed; failed: clocks, levels
+  fail slew/func/TT: 66.993 ps (at most 60), u_spine.g_input[1].u_input.g_vc[0].u_buffer.entry_route[15]$_DFF_P_/CLK; 17 of 8414 pins over
+  fail mte_engine: build/signoff/run/mte_engine/report.json says PASS, but changed since: rtl/mte_spine_mesh_input.sv
+
+Setup (+3.4 ps), hold (+3.6 ps at FF), electrical and drc (0) passed, so
+the rows ``mte_quad:slack`` and ``mte_quad:electrical`` left
+``signoff/pending``. The engine's record predates the spine's change and
+was run again. The 17 clock pins sat on six leaf nets of the clock gates
+of engine 1's input buffers, whose tree builder had clustered registers
+with others up to 80 um away: the placer had drawn them south, towards
+the allocation of the south outputs. One leaf buffer at (204.4, 187.9) um
+drove six registers near y = 152 um and one at y = 109 um over 88.6 um
+of wire. A fifth round (``flow/clock_leaves.tcl``) gives the registers of
+such a leaf that lie more than half the farthest one's distance from the
+buffer a clock buffer of their own at their centre. It added six
+buffers, on 2 to 11 registers each, and routed 12 nets again. The
+buffers clocked their registers up to 30 ps later, so hold at FF fell
+to -29.3 ps on their inputs, and a sixth round, the slew round again,
+put 23 hold cells in front of them (hold +29.8 / +9.9 ps). But one
+buffer had been placed at (205.7, 129.9) um, between a register at
+y = 109 um and one at y = 150 um, and the leaf that fed it left three
+registers at 84.9 ps at TT.
+
+The fifth round now splits a leaf's loads into groups wherever two
+neighbours along the longer side lie more than 20 um apart, and gives
+each group with no load within 20 um of the leaf buffer a buffer of its
+own at its centre. It added nine buffers and routed 15 nets again; no
+register clock pin was then over 55 ps at TT, and hold at FF read
+-10.5 ps. The sixth round put 22 hold cells in front of the moved
+registers and routed 44 nets again::
+
+  stage                  setup WNS / TNS at SS (ps)   hold WNS SS / FF (ps)
+  fourth round (slews)   +3.4 / 0 (extracted)         +30.2 / +3.6
+  fifth round (clock)    +3.4 / 0 (extracted)         +11.2 / -10.5
+  sixth round (hold)     +3.4 / 0 (extracted)         +30.2 / +10.5
+
+``signoff run --record`` on the sixth round's database, with the
+engine's run again on the spine RTL of ``1fd3a8c`` (``SIGNOFF PASS``, 28
+checks, figures unchanged), ended::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  figures: ... cell_area_um2=6155.3 ... power_mw=230.22 ... setup_slack_ns=0.003437 hold_slack_ns=0.010484 ...
+  SIGNOFF PASS mte_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with ir at 1.20% VDD and 1.01% VSS, mutants 100% and 95% (survivor 90)
+and coverage 99.6% of lines and 98.8% of branches. The own checks on the
+same build (``make -k checks``) all passed::
+
+  CHECK flat-func PASS func: setup ss 0.6 ps, hold ss 19.4 ps, setup ff 216.8 ps, hold ff 5.3 ps
+  CHECK flat-shift PASS shift: setup ss 708.4 ps, hold ss 31.8 ps, setup ff 795.7 ps, hold ff 8.0 ps
+  CHECK clock PASS clk 39195 sinks, insertion 540.8 ps (u_spine.g_input[1].u_input.g_vc[0].u_buffer.entry_route[3]$_DFF_P_/CLK), skew 88.2 ps
+  CHECK figures-mte_quad PASS 6_final.odb: SLVT 7.0% of 34419 cells, utilization 90.1% (37.6% outside the partitions), 2 plain channels up to 4.344 um
+  CHECK scan-mte_quad PASS 57 chains, 39234 flops, 91 to 701 long, 957 shifts, 8 reset synchronizer stages passed
+  CHECK level-drop PASS VDD 1.15% + 0.30% = 1.45%, VSS 1.31% + 0.28% = 1.59%
+
+The latest register of the flat clock check is one of the moved ones:
+the fifth round's buffers raised the quad's latest flop from 481.6 to
+515.0 ps in the flow's extracted report, and the flat skew from 67.1 to
+88.2 ps, within the 100 ps of the specification. The ``level-drop`` row was tried again on this run, with
+the same reading as before.
 
 The engine again
 ----------------

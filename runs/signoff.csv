@@ -27,21 +27,21 @@ mte_engine_eco1,setup_slack_ns,0.00259
 mte_engine_eco1,synth_cells,33543
 mte_engine_eco1,timed_endpoints,30669
 mte_engine_eco1,wire_length_um,414131
-mte_quad,bench_cycles,8159
+mte_quad,bench_cycles,8003
 mte_quad,bench_flits_per_kcycle,1000
-mte_quad,cell_area_um2,6105.97
+mte_quad,cell_area_um2,6155.3
 mte_quad,core_area_um2,106449
 mte_quad,die_area_um2,106999
-mte_quad,excepted_endpoints,274
+mte_quad,excepted_endpoints,278
 mte_quad,exceptions,9
-mte_quad,hold_slack_ns,0.013263
+mte_quad,hold_slack_ns,0.010484
 mte_quad,max_delays_ns,0.889
 mte_quad,period_ns,0.889
-mte_quad,power_mw,229.378
-mte_quad,setup_slack_ns,0.010703
-mte_quad,synth_cells,21814
-mte_quad,timed_endpoints,36034
-mte_quad,wire_length_um,412255
+mte_quad,power_mw,230.219
+mte_quad,setup_slack_ns,0.003437
+mte_quad,synth_cells,21728
+mte_quad,timed_endpoints,36195
+mte_quad,wire_length_um,423176
 mte_quad_eco1,bench_cycles,8159
 mte_quad_eco1,bench_flits_per_kcycle,1000
 mte_quad_eco1,cell_area_um2,6105.97

@@ -13,7 +13,7 @@ and scan distribution.
 
 ![assembled quad](runs/mte_quad_release_1_2.png)
 
-The final database of the quad's fourth pass of release 1.2: the four
+The final database of the quad's fifth pass of release 1.2: the four
 engine copies (N, FN, FS and S) beside the spine column and the 6 um
 core-port strips.
 
@@ -39,10 +39,12 @@ rounds holding slews to 250 ps, a third and fourth engine round on
 slews alone, a
 fanout limit of 64 on the engine, and the sign-off bound of 250 ps in
 `constraints/signal_bounds.sdc`. The quad's placement holds the spine
-outputs' allocation registers at the column's middle, and its ECO takes a
-third timing round with a 40 ps margin. The engine's figures below come
-from the build of commit `fd014a4`, the quad's from the build of commit
-`94e4d19`.
+outputs' allocation registers at the column's middle. Its ECO takes a
+third timing round with a 40 ps margin, a slew round, a round that puts
+the far registers of a clock leaf behind buffers of their own, and a
+second slew round for the hold that this costs. The engine's figures
+below come from the build of commit `fd014a4`, the quad's from the
+build of commit `7f5fc76` (its fifth pass).
 
 Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
 
@@ -51,16 +53,17 @@ Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
   no signal pin over 250 ps and no net over 64 loads, drop 0.30%, power
   55.43 mW in the workload at TT, 47,770 cells (34,088 synthesized),
   mutants 96.7% and 100%, coverage 99.5% of lines and 98.6% of branches
-  (sign-off run again on the same build after the bench of `a952bfd`).
-- The quad is not signed off. Its fourth pass misses setup by 4.5 ps at
-  SS in sign-off (-5.8 ps in the flow, -0.9 ps flat), on the mesh port's
-  path into the spine's new route register, and ten signal pins exceed
-  the 250 ps slew bound (at most 271.8 ps at SS). `signoff run` passed 26
-  checks, among them drc, lvs, ir (1.20% VDD, 1.01% VSS), power
-  (230.2 mW) and hold (+13.6 ps at FF); its third failure, an unlisted
-  reset crossing, now has its entry. Both misses stand in
-  `signoff/pending`. The own checks passed on this build except
-  flat-func.
+  (sign-off run again on the same build after the bench of `a952bfd` and
+  after the spine change of `1fd3a8c`).
+- The quad is signed off: its `signoff run` says `SIGNOFF PASS` with 29
+  checks passed. Setup +3.4 ps at SS, hold +10.5 ps at FF, no signal pin
+  over 250 ps, no register clock pin over 60 ps at TT, drc 0, lvs, ir
+  1.20% VDD and 1.01% VSS, power 230.2 mW in the workload at TT, 34,419
+  cells (21,728 synthesized), mutants 100% and 95% (survivor 90, proved),
+  coverage 99.6% of lines and 98.8% of branches. The own checks passed on
+  the same build (`make checks`): flat timing +0.6 ps setup at SS and
+  +5.3 ps hold at FF in func, flat clock insertion 540.8 ps with 88.2 ps
+  of skew, level drop 1.45% VDD and 1.59% VSS.
 - The bench passes in all twelve runs, each mended defect with a test
   that failed on the previous RTL; `make check-epoch` proves that the
   epoch steps only at the release of the reset.
@@ -69,15 +72,15 @@ Earlier releases: release 1.0 is commit `5473092` and release 1.1
 (the engine's slew ECO on the released database) is commit `881f30a`.
 Release 1.1's ECO (`eco/`, `mk/eco.mk`, `constraints/*_eco1.sdc`,
 `signoff/*_eco1.toml`) builds at its own commit and is not part of the
-build here, except that the engine's third and fourth ECO rounds run its
-slew round
-(`eco/slew_round.tcl`).
+build here, except that its slew round (`eco/slew_round.tcl`) is the
+engine's third and fourth ECO round and the quad's fourth and sixth.
 
 Closed:
 
-- The engine partition, laid out again from the mended RTL, is signed
-  off (`SIGNOFF PASS`, 28 checks), with its figures in
-  `runs/signoff.csv`.
+- Both levels, laid out again from the mended RTL, are signed off: the
+  engine with 28 checks and the quad with 29 (`SIGNOFF PASS`), with their
+  figures in `runs/signoff.csv`, and every own check passes on the same
+  build.
 - The seven defects of the design review's Defects after layout are
   mended in the RTL, each covered by a bench test or, for the epoch, by
   `make check-epoch`; the changed rules were reviewed again (the design
@@ -102,21 +105,12 @@ Closed:
 
 Open:
 
-- The quad of release 1.2 misses setup by 5.8 ps (Status) and is not
-  signed off. The placer had drawn the outputs' allocation to the south
-  end (-97.5 ps after repair); with the route taken into the link
-  register and the allocation registers held at the middle the quad
-  repairs to -0.8 ps, and the ECO rounds end at -5.8 ps on the mesh
-  port's path into that route register, which carries two hold cells
-  (runs, Release 1.2). Ten signal pins are over 250 ps after the ECO
-  rounds, which time new wires from the global route; no slew round has
-  run on the quad. Release 1.2 therefore has no hand-off of the quad.
 - `level-drop` in `signoff/pending`, a `tool:` row: sign-off's drop
   analysis gives each engine copy's whole current to the V6 stacks at the
   copy's centre line and cannot spread it over the copy's M6 supply pins,
   so it reads the quad's VSS drop low; `make check-level-drop` stands in
   (release 1.0: 1.53% VDD and 1.65% VSS with the engine's own drop;
-  release 1.2's fourth pass: 1.45% and 1.59%, with sign-off reading the
+  release 1.2's fifth pass: 1.45% and 1.59%, with sign-off reading the
   same 1.20% and 1.01% as before).
 - The SRAM macros have one typical Liberty view each (derated by 10% in
   both directions), and the SPEF files are one extraction with the kit's
@@ -131,8 +125,8 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off; quad -4.5 ps in sign-off (-5.8 ps in the flow, flat -0.9 ps) on its fourth pass, not signed off. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
-| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +32.9 / +13.6 ps in sign-off, flat +19.4 / +5.3 ps in func. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
+| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off, quad +3.4 ps, flat +0.6 ps. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
+| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +10.5 ps at FF in sign-off, flat +19.4 / +5.3 ps in func. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
 | register clock | 5 ns, asynchronous | quad tree, port skew 1.5 ps in sign-off; flat insertion 70.4 ps, skew 2.9 ps | closing run |
 | throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs of the closing run |
 | engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, closing run |
@@ -145,22 +139,22 @@ Open:
 | plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, closing run |
 | SLVT share | at most 28% | engine 4.7%, quad 4.6% | `make check-figures`, closing run |
 | scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, closing run |
-| clock insertion | at most 595 ps, skew 100 ps | 1.2 fourth pass: flat insertion 527.7 ps, skew 64.0 ps. 1.0: flat insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
-| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes), quad 10 pins up to 271.8 ps (electrical fails). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
+| clock insertion | at most 595 ps, skew 100 ps | 1.2: flat insertion 540.8 ps, skew 88.2 ps. 1.0: flat insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
+| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes), quad at most 250 ps (electrical passes; 249.6 ps in the flow). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
 | static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
 | power | | 1.2: engine 55.43 mW, quad with its four engines 230.2 mW. 1.1: engine 55.24 mW, quad with its four engines 229.4 mW; in the workload at TT | release 1.2 run; release 1.1 run |
-| mutants | 85% | 1.2: engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved) on the RTL of `f092155`. 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
-| coverage | 90% lines and branches | 1.2: engine 99.5% and 98.6%, quad 99.6% and 98.8% (the same run). 1.0: quad 99.6% and 98.9% | release 1.2 run; closing run |
+| mutants | 85% | 1.2: engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved). 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
+| coverage | 90% lines and branches | 1.2: engine 99.5% and 98.6%, quad 99.6% and 98.8%. 1.0: quad 99.6% and 98.9% | release 1.2 run; closing run |
 
 ## Release
 
 Release 1.2 is not yet released. The engine was laid out from an empty
 build folder with the RTL of commit `499a0aa` and the flow of commit
 `fd014a4`, and its `signoff run` gave `SIGNOFF PASS` (28 checks) with
-the recorded figures, again on the RTL and bench of `a952bfd`. The quad's
-fourth pass is the spine RTL of `f092155` and the flow of `94e4d19`, with
-its third ECO round final; it misses setup (Status), so release 1.2 is
-not signed off at the quad.
+the recorded figures, again on the RTL and bench of `a952bfd` and on the
+spine RTL of `1fd3a8c`. The quad's fifth pass is the spine RTL of
+`1fd3a8c` and the flow of `7f5fc76`, with its sixth ECO round final, and
+its `signoff run --record` gave `SIGNOFF PASS` with 29 checks.
 
 
 Release 1.0 is commit `5473092`, whose flow and design sources are
