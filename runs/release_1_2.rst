@@ -490,6 +490,10 @@ passed.
 Not run
 -------
 
-- ``make check-cases`` and ``make model`` were not run in this build.
-- The quad's hand-off views of release 1.2 were not written, since the
-  quad is not signed off.
+- ``make model`` (both models, no error, 122 s and 144 s) and ``make -k
+  check-cases`` (each of the 14 checks fails on its bad input) ran in
+  this build, and ``make handoff`` wrote the 35 hand-off files of release
+  1.2 from it.
+- ``signoff run --release`` was not run on release 1.2, and ``make
+  signoff`` was not run from an empty build folder; the stages of both
+  levels were built by make in the kept folder, each from its own inputs.

@@ -97,7 +97,8 @@ Closed:
   survivors 28 and 107 of the mended RTL are caught by tests added for
   them; survivor 90 is proved unobservable by `make check-mutants`, as is
   the engine's survivor 16 (runs, Mutant survivors).
-- Hand-off views of release 1.0 (`make handoff` at its commit): the GDS,
+- Hand-off views of release 1.2 (`make handoff` on the signed-off
+  build, 35 files) and of release 1.0 (at its commit): the GDS,
   LEF, netlist, SPEF (one typical extraction, written under each
   corner's name), SDC per mode and Liberty of both levels, the pin order
   and the flat timing reports (the Abadan-MTE integration manual,
@@ -148,7 +149,9 @@ Open:
 
 ## Release
 
-Release 1.2 is not yet released. The engine was laid out from an empty
+Release 1.2's design and flow sources are those of commit `7f5fc76`,
+and the commits after it add the run records and documents. The engine
+was laid out from an empty
 build folder with the RTL of commit `499a0aa` and the flow of commit
 `fd014a4`, and its `signoff run` gave `SIGNOFF PASS` (28 checks) with
 the recorded figures, again on the RTL and bench of `a952bfd` and on the
