@@ -494,6 +494,8 @@ Not run
   check-cases`` (each of the 14 checks fails on its bad input) ran in
   this build, and ``make handoff`` wrote the 35 hand-off files of release
   1.2 from it.
-- ``signoff run --release`` was not run on release 1.2, and ``make
-  signoff`` was not run from an empty build folder; the stages of both
-  levels were built by make in the kept folder, each from its own inputs.
+- ``make signoff`` was not run from an empty build folder; the stages of
+  both levels were built by make in the kept folder, each from its own
+  inputs. On that build ``signoff run --release`` gave ``SIGNOFF PASS`` on
+  the engine (29 checks) and the quad (30), with the comparison with
+  ``runs/signoff.csv`` (``record``) passing on both.

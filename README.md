@@ -157,7 +157,10 @@ build folder with the RTL of commit `499a0aa` and the flow of commit
 the recorded figures, again on the RTL and bench of `a952bfd` and on the
 spine RTL of `1fd3a8c`. The quad's fifth pass is the spine RTL of
 `1fd3a8c` and the flow of `7f5fc76`, with its sixth ECO round final, and
-its `signoff run --record` gave `SIGNOFF PASS` with 29 checks.
+its `signoff run --record` gave `SIGNOFF PASS` with 29 checks. On the
+same build, with the pending list of `050c872`, `signoff run --release`
+gave `SIGNOFF PASS` on both levels (engine 29, quad 30 checks), each
+including the comparison with `runs/signoff.csv`.
 
 
 Release 1.0 is commit `5473092`, whose flow and design sources are
