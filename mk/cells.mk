@@ -1,5 +1,11 @@
 CELLS_BUILD ?= $(CHECK_BUILD)/cells
-cells_stages = 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 $(filter 10_eco3 10_eco4,$(patsubst 10_eco4,10_eco3 10_eco4,$($(1)_ECO_FINAL))) 6_final
+cells_rounds_10_eco2 :=
+cells_rounds_10_eco3 := 10_eco3
+cells_rounds_10_eco4 := 10_eco3 10_eco4
+cells_rounds_10_eco5 := 10_eco3 10_eco4 10_eco5
+cells_rounds_10_eco6 := 10_eco3 10_eco4 10_eco5 10_eco6
+cells_stages = 1_synth 6_place 7_repair 8_cts 9_grt 10_route 10_eco 10_eco2 \
+  $(if $(filter-out undefined,$(origin cells_rounds_$($(1)_ECO_FINAL))),$(cells_rounds_$($(1)_ECO_FINAL)),$(error cell-kinds: no stage list for $(1)'s last ECO round $($(1)_ECO_FINAL))) 6_final
 cells_input = $(FLOW_BUILD)/$(1)/$(2)$(if $(filter 1_synth,$(2)),.v,.odb)
 cells_lefs = $(if $(filter mte_quad,$(1)),$(FLOW_ENGINE_VIEWS)/mte_engine.lef)
 

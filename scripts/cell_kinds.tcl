@@ -67,6 +67,7 @@ set kinds {
   "ECO partition-input hold cells" {^eco_partition_hold_.+_[0-9]+$}                   {^HB[0-9]}
   "ECO flat-timing hold cells"     {^eco_flat_hold_.+_[0-9]+$}                        {^HB[0-9]}
   "ECO slew buffers"               {^eco1_(split|repeater|driver)_[0-9]+$}            {^BUFx}
+  "ECO clock leaf buffers"         {^clock_leaf_[0-9]+$}                              {^BUFx}
   "SRAM macros"                    {(^|\.)u_macro$}                                   {^fake(ram|regfile)}
   "partition macros"               {^u_engine[0-9]+$}                                 {^mte_engine$}
   "fillers"                        {^FILLER_}                                         {^FILLER(xp5)?_ASAP7}
