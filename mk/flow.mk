@@ -18,10 +18,11 @@ FLOW_IMAGE_ORDER := 6_final.odb 10_eco6.odb 10_eco5.odb 10_eco4.odb 10_eco3.odb 
 
 # content stamps
 # A stage is redone when the content of a source changes, not its date, so that a fresh checkout reuses a
-# kept build folder. The stamp is rewritten only when the checksum differs.
+# kept build folder. The stamp is rewritten only when the checksum differs. A stamp of a built file, such as
+# the engine's views under the quad's floorplan, waits for that file's own rule.
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 content = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(1)))
-$(FLOW_STAMPS)/%.sha: FORCE
+$(FLOW_STAMPS)/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
 .PHONY: FORCE
