@@ -60,10 +60,11 @@ Release 1.2 (runs, Release 1.2: the mended RTL laid out again):
   over 250 ps, no register clock pin over 60 ps at TT, drc 0, lvs, ir
   1.20% VDD and 1.01% VSS, power 230.2 mW in the workload at TT, 34,419
   cells (21,728 synthesized), mutants 100% and 95% (survivor 90, proved),
-  coverage 99.6% of lines and 98.8% of branches. The own checks passed on
-  the same build (`make checks`): flat timing +0.6 ps setup at SS and
-  +5.3 ps hold at FF in func, flat clock insertion 540.8 ps with 88.2 ps
-  of skew, level drop 1.45% VDD and 1.59% VSS.
+  coverage 99.6% of lines and 98.8% of branches. The own checks pass on
+  the same build (`make checks`, with `make cell-kinds` of commit
+  `f4b70b8`): flat timing +0.6 ps setup at SS and +5.3 ps hold at FF in
+  func, flat clock insertion 540.8 ps with 88.2 ps of skew, level drop
+  1.45% VDD and 1.59% VSS.
 - The bench passes in all twelve runs, each mended defect with a test
   that failed on the previous RTL; `make check-epoch` proves that the
   epoch steps only at the release of the reset.
@@ -124,28 +125,33 @@ Open:
 
 ## Targets
 
+Every figure below comes from the builds that Status names, the engine's
+of commit `fd014a4` and the quad's fifth pass of commit `7f5fc76` (runs,
+Release 1.2). The figures of releases 1.0 and 1.1 are in their run
+records (runs, Closing run and Release 1.1).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 889 ps | 1.2: engine +0.6 ps setup at SS in sign-off, quad +3.4 ps, flat +0.6 ps. 1.1: engine +2.6, quad +10.7, flat +2.7 ps. 1.0: engine +2.5, quad +10.7, flat +2.5 ps | release 1.2 run; release 1.1 run; closing run |
-| hold at SS and FF | 8 ps uncertainty | 1.2: engine +19.4 / +5.3 ps in sign-off, quad +10.5 ps at FF in sign-off, flat +19.4 / +5.3 ps in func. 1.1: engine +28.6 / +8.9, quad +13.3 ps at FF, flat +28.5 / +8.9 ps in func. 1.0: engine +23.8 / +5.6, quad +33.8 / +13.3, flat +23.7 / +3.3 ps in func | release 1.2 run; release 1.1 run; closing run |
-| register clock | 5 ns, asynchronous | quad tree, port skew 1.5 ps in sign-off; flat insertion 70.4 ps, skew 2.9 ps | closing run |
-| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload`, in both sign-off runs of the closing run |
-| engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency`, closing run |
-| engine cells | 26,000 estimated | 1.2: 34,088 synthesized, 47,770 routed. 1.0: 33,543 and 46,487; 1.1: 46,811 | release 1.2 run; closing run; release 1.1 run |
-| spine cells | 14,000 estimated | 21,814 synthesized in the quad's top level, 34,549 routed with its clock tree, repeaters, hold and ECO cells (runs, Cell kinds) | closing run (quad fifth pass) |
-| fanout | none in the kit or the specification; 64 on the engine (`set_max_fanout` in its constraints) | 1.2: engine at most 64. 1.1: 64; 1.0: 120 | release 1.2 run |
-| SRAM macros | 44 | 44 (11 per engine) | |
-| partition utilization at the start | 53% | 52.6% at the floorplan, 61.1% after routing | closing run |
-| outline | fixed at RTL freeze | engine 160.704 x 139.272 um (22,381.6 um2, goal at most 22,382), quad 376.704 x 284.04 um (106,999.0 um2, goal at most 107,000) | both sign-off runs of the closing run |
-| plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad`, closing run |
-| SLVT share | at most 28% | engine 4.7%, quad 4.6% | `make check-figures`, closing run |
-| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine, 12 of 690 to 691 and one of 89 in the quad; shift simulation passes through all 57 quad chains (39,188 flops) | `make check-scan`, closing run |
-| clock insertion | at most 595 ps, skew 100 ps | 1.2: flat insertion 540.8 ps, skew 88.2 ps. 1.0: flat insertion 532.6 ps, skew 86.2 ps | `make check-clock`, closing run |
-| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | 1.2: engine at most 250 ps at SS (electrical passes), quad at most 250 ps (electrical passes; 249.6 ps in the flow). 1.1: engine 242.8 ps, quad 244.9 ps; 1.0: engine 307.2 ps | release 1.2 run; release 1.1 run |
-| static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.38% VDD, 0.34% VSS; quad 1.20% VDD, 1.00% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.53% and 1.65% with the engine's own | both sign-off runs and `make check-level-drop`, closing run |
-| power | | 1.2: engine 55.43 mW, quad with its four engines 230.2 mW. 1.1: engine 55.24 mW, quad with its four engines 229.4 mW; in the workload at TT | release 1.2 run; release 1.1 run |
-| mutants | 85% | 1.2: engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved). 1.0: engine 96.7% and 100%, quad 100% and 95% | release 1.2 run; closing run |
-| coverage | 90% lines and branches | 1.2: engine 99.5% and 98.6%, quad 99.6% and 98.8%. 1.0: quad 99.6% and 98.9% | release 1.2 run; closing run |
+| main clock | 889 ps | engine +0.6 ps setup at SS in sign-off, quad +3.4 ps, flat +0.6 ps in func | sign-off runs and `make check-flat` |
+| hold at SS and FF | 8 ps uncertainty | engine +19.4 / +5.3 ps in sign-off, quad +30.2 / +10.5 ps, flat +19.4 / +5.3 ps in func | sign-off runs and `make check-flat` |
+| register clock | 5 ns, asynchronous | quad port skew 1.2 ps at SS in sign-off; flat insertion 69.1 ps, skew 2.6 ps | quad sign-off run and `make check-clock` |
+| throughput | one flit per cycle each way | 1000 delivery flits per 1000 cycles (`FIGURE flits_per_kcycle`) | bench `test=workload` in both sign-off runs |
+| engine to engine through the spine | at most 4 cycles | 3 cycles, all 32 pairs and VCs | `make check-latency` |
+| engine cells | 26,000 estimated | 34,088 synthesized, 47,770 routed | engine sign-off run |
+| spine cells | 14,000 estimated | 21,728 synthesized in the quad's top level, 34,419 routed with its clock tree, repeaters, hold and ECO cells | quad sign-off run and `make cell-kinds` |
+| fanout | none in the kit or the specification; 64 on the engine (`set_max_fanout` in its constraints) | engine at most 64 | engine sign-off run |
+| SRAM macros | 44 | 44 (11 per engine) | `make cell-kinds` |
+| partition utilization at the start | 53% | 52.8% at the floorplan, 61.5% after routing | engine floorplan log and `make check-figures-mte_engine` |
+| outline | fixed at RTL freeze | engine 160.704 x 139.272 um (22,381.6 um2, goal at most 22,382), quad 376.704 x 284.04 um (106,999.0 um2, goal at most 107,000) | both sign-off runs |
+| plain channels | under 10 um | 4.344 um | `make check-figures-mte_quad` |
+| SLVT share | at most 28% | engine 5.2% of 47,770 cells, quad 7.0% of 34,419 | `make check-figures` |
+| scan | every flop, chains inside each partition | 11 chains of 700 to 701 flops per engine (7,705 flops); 12 chains of 693 to 694 flops and one of 91 in the quad's top level (8,414 flops); shift simulation passes through all 57 quad chains (39,234 flops) | `make check-scan` |
+| clock insertion | at most 595 ps, skew 100 ps | flat insertion 540.8 ps, skew 88.2 ps | `make check-clock` |
+| signal slew | 320 ps (kit); 250 ps on both levels (`constraints/signal_bounds.sdc`) | engine 249.7 ps at SS, quad 249.6 ps at FF (the worst pins of sign-off's electrical check) | both sign-off runs |
+| static IR drop | 2% per rail: 0.4% engine, 1.6% quad | engine 0.30% VDD, 0.28% VSS; quad 1.20% VDD, 1.01% VSS with each engine's current lumped on its centre line; spread over the engines' M6 supply pins as their cells draw it, quad 1.15% VDD and 1.31% VSS there, 1.45% and 1.59% with the engine's own | both sign-off runs and `make check-level-drop` |
+| power | | engine 55.43 mW, quad with its four engines 230.2 mW, in the workload at TT | both sign-off runs |
+| mutants | 85% | engine 96.7% and 100% (survivor 16, proved), quad 100% and 95% (survivor 90, proved) | both sign-off runs and `make check-mutants` |
+| coverage | 90% lines and branches | engine 99.5% and 98.6%, quad 99.6% and 98.8% | both sign-off runs |
 
 ## Release
 
