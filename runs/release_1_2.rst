@@ -451,7 +451,8 @@ checks, figures unchanged), ended::
 
 with ir at 1.20% VDD and 1.01% VSS, mutants 100% and 95% (survivor 90)
 and coverage 99.6% of lines and 98.8% of branches. The own checks on the
-same build (``make -k checks``) all passed::
+same build (``make -k checks``) passed, except ``make cell-kinds`` on the
+quad (below)::
 
   CHECK flat-func PASS func: setup ss 0.6 ps, hold ss 19.4 ps, setup ff 216.8 ps, hold ff 5.3 ps
   CHECK flat-shift PASS shift: setup ss 708.4 ps, hold ss 31.8 ps, setup ff 795.7 ps, hold ff 8.0 ps
@@ -465,6 +466,28 @@ the fifth round's buffers raised the quad's latest flop from 481.6 to
 515.0 ps in the flow's extracted report, and the flat skew from 67.1 to
 88.2 ps, within the 100 ps of the specification. The ``level-drop`` row was tried again on this run, with
 the same reading as before.
+
+``make cell-kinds`` stopped on the quad's final database, since no kind
+claimed the fifth round's buffers, and its stage list, written for a
+last round of ``10_eco4`` at most, had left out the quad's rounds after
+the second::
+
+  CHECK cells-mte_quad-10_eco2 PASS 41233 instances in 18 kinds, 34371 without taps, end caps, fillers and macros
+  CHECK cells-mte_quad-6_final FAIL 9 instances of no kind: clock_leaf_15425 (BUFx12_ASAP7_75t_SL), clock_leaf_15426 (BUFx12_ASAP7_75t_SL), ...
+
+Commit ``f4b70b8`` takes each level's stages up to its last ECO round and
+counts the buffers of ``flow/clock_leaves.tcl`` as a kind of their own.
+On the same build both levels then pass, the quad over 13 stages::
+
+  kind                         10_eco2   10_eco3   10_eco4   10_eco5   10_eco6   6_final
+  hold cells                      2563      2564      2564      2564      2586      2586
+  ECO slew buffers                   0         0        16        16        16        16
+  ECO clock leaf buffers             0         0         0         9         9         9
+  cells without taps, ...        34371     34372     34388     34397     34419     34419
+  CHECK cells-mte_quad-6_final PASS 339954 instances in 21 kinds, 34419 without taps, end caps, fillers and macros
+
+Until ``f4b70b8`` the README and this record said that every own check
+passed on this build, which was wrong for ``make cell-kinds``.
 
 The engine again
 ----------------
