@@ -517,8 +517,44 @@ Not run
   check-cases`` (each of the 14 checks fails on its bad input) ran in
   this build, and ``make handoff`` wrote the 35 hand-off files of release
   1.2 from it.
-- ``make signoff`` was not run from an empty build folder; the stages of
-  both levels were built by make in the kept folder, each from its own
-  inputs. On that build ``signoff run --release`` gave ``SIGNOFF PASS`` on
+- On the kept build ``signoff run --release`` gave ``SIGNOFF PASS`` on
   the engine (29 checks) and the quad (30), with the comparison with
-  ``runs/signoff.csv`` (``record``) passing on both.
+  ``runs/signoff.csv`` (``record``) passing on both. It was not run in the
+  clean clone below.
+- ``make handoff``, ``make model`` and ``make check-cases`` were not run
+  in the clean clone below.
+
+make signoff from an empty build folder
+---------------------------------------
+
+In an empty build folder ``make signoff`` stopped at once::
+
+  sha256sum: build/flow/mte_engine/mte_engine.lef: No such file or directory
+  make: *** [mk/flow.mk:26: build/flow/stamps/build/flow/mte_engine/mte_engine.lef.sha] Error 1
+
+The quad's floorplan takes content stamps of the engine's views, and the
+stamp rule did not wait for the views' own rule. Since commit
+``2d19c72`` a stamp has its file as a prerequisite. A clean clone of that
+commit then ran ``make -j2 signoff SIGNOFF_JOBS=6`` (eight flow threads)
+in an empty build folder, beside a CI run, in 4 hours 55 minutes::
+
+  SIGNOFF PASS mte_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mte_quad: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff mte_engine: PASS
+  signoff mte_quad: PASS
+  CHECK flat-func PASS func: setup ss 0.6 ps, hold ss 19.4 ps, setup ff 216.8 ps, hold ff 5.3 ps
+  CHECK clock PASS clk 39195 sinks, insertion 540.8 ps, skew 88.2 ps; reg_clk 91 sinks, insertion 69.1 ps, skew 2.6 ps
+  CHECK level-drop PASS VDD 1.15% + 0.30% = 1.45%, VSS 1.31% + 0.28% = 1.59%
+  CHECK cells-mte_quad-6_final PASS 339954 instances in 21 kinds, 34419 without taps, end caps, fillers and macros
+
+and every other own check passed (scan, xprop, latency, figures,
+flat-shift, power-sources, pins, cell kinds, the mutant and epoch
+proofs). Both levels' ``6_final.odb``, ``6_final.v`` and final reports,
+and the engine's LEF and Liberty views, equal those of the kept build
+byte for byte. The GDS files have the same sizes, and the engine's
+differs in 1,480 bytes from its library header's date on (not examined
+further). The figures are those of the kept
+build, and ``record`` passed on both levels. ``lock`` was not applicable
+there, since that clone's location has no locked limits beside it; on
+the kept build it passes.
+

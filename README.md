@@ -81,7 +81,7 @@ Closed:
 - Both levels, laid out again from the mended RTL, are signed off: the
   engine with 28 checks and the quad with 29 (`SIGNOFF PASS`), with their
   figures in `runs/signoff.csv`, and every own check passes on the same
-  build.
+  build. `make signoff` from an empty build folder gives the same.
 - The seven defects of the design review's Defects after layout are
   mended in the RTL, each covered by a bench test or, for the epoch, by
   `make check-epoch`; the changed rules were reviewed again (the design
@@ -166,7 +166,14 @@ spine RTL of `1fd3a8c`. The quad's fifth pass is the spine RTL of
 its `signoff run --record` gave `SIGNOFF PASS` with 29 checks. On the
 same build, with the pending list of `050c872`, `signoff run --release`
 gave `SIGNOFF PASS` on both levels (engine 29, quad 30 checks), each
-including the comparison with `runs/signoff.csv`.
+including the comparison with `runs/signoff.csv`. In a clean clone of
+commit `2d19c72` with an empty build folder, `make signoff` rebuilt both
+levels, whose final databases equal those of the kept build byte for
+byte, gave `SIGNOFF PASS` on the engine (28 checks) and the quad (29),
+the comparison with `runs/signoff.csv` included, and every own check
+passed (runs, Release 1.2, make signoff from an empty build folder).
+The `lock` check was not applicable in that clone's location, which has
+no locked limits beside it.
 
 
 Release 1.0 is commit `5473092`, whose flow and design sources are
