@@ -155,8 +155,11 @@ records (runs, Closing run and Release 1.1).
 
 ## Release
 
-Release 1.2's design and flow sources are those of commit `7f5fc76`,
-and the commits after it add the run records and documents. The engine
+Release 1.2's design and flow sources are those of commit `7f5fc76`.
+The commits after it add the run records and documents, the cell-kinds
+check's stage list and kind for the clock leaf buffers (`f4b70b8`) and
+the content stamps' wait for a built file (`2d19c72`); none changes a
+stage's script or its database. The engine
 was laid out from an empty
 build folder with the RTL of commit `499a0aa` and the flow of commit
 `fd014a4`, and its `signoff run` gave `SIGNOFF PASS` (28 checks) with
